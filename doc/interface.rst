@@ -218,8 +218,8 @@ I in the lower 12 bits and Q in the upper 12 bits, two's complement, with 32 =
 1.0 (the soft value ``z`` of the specification). ``tlast`` is high on the last
 beat of row ``63 - GUARD``.
 
-A row whose taps all fall beyond row 63 (no tap with ``l + d <= 63``) gives
-zero symbols.
+A row whose taps all fall beyond row 63 (no tap with ``l + d <= 63``), or whose
+inside taps all have zero gain, gives zero symbols.
 
 ``m_axis_soft_tvalid`` stays high until the beat is taken, and ``tdata`` and
 ``tlast`` are stable while it waits. Back-pressure stops the detector only
