@@ -138,9 +138,11 @@ low while ``rst_n`` is asserted. Otherwise the port takes one sample a cycle.
 A ``tlast`` at any other position than sample 2,047 ends the frame early. The
 frame is dropped and ``STATUS.FRAME_ERROR`` is set. If sample 2,047 arrives
 without ``tlast``, the frame is dropped, ``STATUS.FRAME_ERROR`` is set, and the
-loader drops samples up to and including the next ``tlast``. After a core reset
-the loader also drops samples up to and including the next ``tlast``, because it
-cannot know where the stream stands.
+loader drops samples up to and including the next ``tlast``. After a core reset,
+power-up included, the loader also drops samples up to and including the next
+``tlast``, because it cannot know where the stream stands. A front end that
+starts at a frame boundary after the reset can send one sample with ``tlast``
+high first, so that no frame is lost.
 
 ``STATUS.OVERRUN`` is set when a sample is offered (``tvalid`` high) and held
 off because the receive buffer holds a complete frame while the previous frame
@@ -181,10 +183,13 @@ list. ``s_axis_tap_tready`` stays low until such a frame exists, so a list that
 is offered early is held at the port, never dropped. The tap table holds the
 list of the frame in detection and the list of the waiting frame.
 
-After a core reset the tap port takes and drops lists, setting
-``STATUS.LIST_DROPPED``, until the first frame that the loader keeps after the
-reset is complete. The list of the frame that was cut by the reset is dropped
-that way, provided that it arrives before the next frame is complete.
+After a core reset, and after the loader drops a frame for a ``tlast`` error,
+the tap port takes and drops lists, setting ``STATUS.LIST_DROPPED``, until the
+next frame that the loader keeps is complete. A list whose first word is taken
+in a later cycle than that frame's last sample belongs to that frame. The list
+of the cut or dropped frame is dropped this way, provided that it starts before
+the next frame is complete. If a kept frame still waits for its list when a
+frame is dropped, that list is kept and the next one is dropped.
 
 Frame start and sweeps
 ----------------------
