@@ -313,8 +313,11 @@ Where requests meet
      - The frame uses the old or the new value; the order is free.
    * - STATUS flag set by the hardware in the cycle in which software clears it
      - The flag stays set.
-   * - APB write or read of the phase table during a frame
-     - The access completes and the coefficient reads after it see the new
+   * - APB read of the phase table during a frame
+     - The read returns the stored word after a short wait, and the frame's
+       output is exact.
+   * - APB write of the phase table during a frame
+     - The write completes and the coefficient reads after it see the new
        value. The frame's output is then not specified.
    * - Tap list offered before its frame is complete
      - Held at the port until the frame is complete.
@@ -327,7 +330,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain.
+synchronizer in its own domain. While ``test_mode`` is high, the synchronizers
+are bypassed and each reset pin acts on its flip-flops directly, both at
+assertion and at release.
 
 ``rst_n`` resets the core domain. Every register returns to its reset value, the
 frame in the receive buffer, the frame in detection and both tap lists are
