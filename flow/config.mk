@@ -1,0 +1,80 @@
+# Iapetus-DFE flow settings
+
+export DESIGN_NAME = iapetus_dfe
+export DESIGN_NICKNAME = iapetus_dfe
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Corners
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C. Both are the kit's fast corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Constraints
+# The flow leaves scan_en and test_mode free, so that shift paths are repaired too.
+export SDC_FILE = $(PROJECT_DIR)/constraints/iapetus_dfe.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_TEST_INPUTS_FREE = 1
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8696
+export ABC_AREA = 1
+# Booth multipliers in place of the stock Kogge-Stone map: the stock map roughly
+# doubled the lanes' multipliers, and the adders still meet the period.
+export SYNTH_OPERATIONS_ARGS = -booth
+
+# Floorplan
+# The trial netlist after scan replacement holds 1.13 mm2 of cells (52,700 instances) beside 1.18 mm2 of
+# macros. At 46% the core takes 5.02 mm2, which is 2,746 by 1,830 um at 1.5 to 1 on the site and row grid.
+export CORE_WIDTH = 2745.6
+export CORE_HEIGHT = 1829.52
+export CORE_MARGIN_X = 10.08
+export CORE_MARGIN_Y = 11.34
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export TARGET_UTILIZATION = 46
+export UTILIZATION_MIN = 42
+export UTILIZATION_MAX = 56
+export MACRO_CHANNEL = 40
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.5
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export SCAN_CHAINS = 16
+export SPARE_CELL_PERCENT = 1
+export SPARE_AREAS = *lane* *regs*
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
