@@ -420,7 +420,11 @@ Delay cells cover the rest, and up to 1,000 are budgeted.
 
 Only the APB bridge crosses between the clocks. It is a four-phase request and
 acknowledge pair through two-flop synchronizers, and the address, write data
-and read data stay stable while the request is up. No other path crosses.
+and read data stay stable while the request is up. No other path crosses. The
+constraints bound each crossing, in both directions, to one core period with a
+maximum delay that ignores clock latency, and drop its hold check, because the
+held data is sampled only after the handshake has passed two synchronizer
+stages.
 
 ===========  ================  ================
 Reset        Domain            Minimum low time
@@ -463,6 +467,15 @@ gates are ``sg13g2_slgcp_1`` cells behind ``dfe_clock_gate``, opened by
 ``rst_n`` and ``presetn`` straight to the flip-flop resets. Macro enables are
 held low while ``scan_en`` or ``test_mode`` is high, so shifting never writes a
 macro.
+
+The ``shift`` mode is timed with ``scan_en`` and ``test_mode`` both held high
+and every clock at 40 ns. Chain 15 (``scan_in[15]`` to ``scan_out[15]``) holds
+the ``pclk`` flip-flops and is timed on ``pclk``; chains 0 to 14 hold the core
+flip-flops on ``clk``. The implementation flow leaves ``scan_en`` and
+``test_mode`` free while it repairs timing, so that shift paths are repaired
+too; sign-off then holds them by case analysis in each mode. Each chain keeps
+the two stages of a synchronizer next to each other, so no chain ends on a
+synchronizer's first stage.
 
 Floorplan
 ---------
