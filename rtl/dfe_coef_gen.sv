@@ -50,6 +50,9 @@ module dfe_coef_gen (
     logic              setup_issue;
     logic              energy_pending;
     logic [34:0]       energy;
+    logic [17:0]       energy_low;
+    logic [16:0]       energy_high;
+    logic              energy_carry;
     logic              energy_is_zero;
     logic [5:0]        lead;
     logic [5:0]        lead_next;
@@ -78,7 +81,11 @@ module dfe_coef_gen (
     logic              issue_energy;
     logic              issue_last;
     logic [3:0]        issue_tap;
-    logic [10:0]       issue_phase;
+
+    logic              pick_valid;
+    logic              pick_energy;
+    logic              pick_last;
+    logic [3:0]        pick_tap;
 
     logic              fetch_valid;
     logic              fetch_energy;
@@ -102,6 +109,20 @@ module dfe_coef_gen (
     logic signed [15:0] operand_sin;
     logic signed [15:0] operand_2;
     logic signed [15:0] operand_3;
+
+    logic              partial_valid;
+    logic              partial_energy;
+    logic              partial_last;
+    logic [3:0]        partial_tap;
+    logic [1:0]        partial_quadrant;
+    logic signed [23:0] partial_0_high;
+    logic signed [23:0] partial_0_low;
+    logic signed [23:0] partial_1_high;
+    logic signed [23:0] partial_1_low;
+    logic signed [23:0] partial_2_high;
+    logic signed [23:0] partial_2_low;
+    logic signed [23:0] partial_3_high;
+    logic signed [23:0] partial_3_low;
 
     logic              product_valid;
     logic              product_energy;
@@ -137,6 +158,18 @@ module dfe_coef_gen (
     logic              apb_issue;
     logic [3:1]        apb_delay;
     logic              apb_done;
+
+    // Add in two halves and form the upper half for both carries, because the
+    // stock adder map ripples and a full-width carry does not fit the period.
+    function automatic logic [35:0] add_split(input logic [35:0] a, input logic [35:0] b, input logic carry);
+        logic [18:0] low;
+        logic [17:0] high_0;
+        logic [17:0] high_1;
+        low = {1'b0, a[17:0]} + {1'b0, b[17:0]} + 19'(carry);
+        high_0 = a[35:18] + b[35:18];
+        high_1 = a[35:18] + b[35:18] + 18'd1;
+        return {low[18] ? high_1 : high_0, low[17:0]};
+    endfunction
 
     // saturate a rounded product to 16 bits
     function automatic logic [15:0] saturate_16(input logic signed [19:0] value);
@@ -215,14 +248,23 @@ module dfe_coef_gen (
     // issue the next tap's energy while the divider runs
     assign setup_issue = (setup_state == SETUP_ALIGN) & (setup_entry + 4'd1 < tap_count);
 
-    // accumulate energies from the smallest delay up
+    // Accumulate energies from the smallest delay up. The carry into the upper
+    // half lands a cycle later, still before the leading-one search reads it.
     always_ff @(posedge clk) begin
         if (setup_state == SETUP_START) begin
-            energy <= '0;
+            energy_low <= '0;
+            energy_high <= '0;
+            energy_carry <= 1'b0;
         end else if (sum_valid & sum_energy) begin
-            energy <= energy + {3'd0, sum_b[31:0]};
+            {energy_carry, energy_low} <= {1'b0, energy_low} + {1'b0, sum_b[17:0]};
+            energy_high <= energy_high + {3'd0, sum_b[31:18]};
+        end else begin
+            energy_carry <= 1'b0;
+            energy_high <= energy_high + 17'(energy_carry);
         end
     end
+
+    assign energy = {energy_high, energy_low};
 
     // find the leading one of the energy
     always_comb begin
@@ -349,24 +391,37 @@ module dfe_coef_gen (
         end
     end
 
-    // form the phase index (k * l) mod 2048
-    assign issue_phase = 11'($signed(tap_doppler[issue_tap]) * $signed({1'b0, row_number}));
-
+    // register the tap choice before the list lookup
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fetch_valid <= 1'b0;
+            pick_valid <= 1'b0;
         end else begin
-            fetch_valid <= issue_valid;
+            pick_valid <= issue_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        fetch_energy <= issue_energy;
-        fetch_last <= issue_last;
-        fetch_tap <= issue_tap;
-        fetch_phase <= issue_phase;
-        fetch_gain_i <= tap_gain_i[issue_tap];
-        fetch_gain_q <= tap_gain_q[issue_tap];
+        pick_energy <= issue_energy;
+        pick_last <= issue_last;
+        pick_tap <= issue_tap;
+    end
+
+    // form the phase index (k * l) mod 2048
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_valid <= 1'b0;
+        end else begin
+            fetch_valid <= pick_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fetch_energy <= pick_energy;
+        fetch_last <= pick_last;
+        fetch_tap <= pick_tap;
+        fetch_phase <= 11'($signed(tap_doppler[pick_tap]) * $signed({1'b0, row_number}));
+        fetch_gain_i <= tap_gain_i[pick_tap];
+        fetch_gain_q <= tap_gain_q[pick_tap];
     end
 
     // read the phase table, APB only in free cycles
@@ -419,30 +474,56 @@ module dfe_coef_gen (
         operand_3 <= delay_energy[3] ? $signed(delay_gain_q[3]) : $signed(table_data[15:0]);
     end
 
-    // multiply gain by table entry, or gain by itself for the energy
+    // Multiply gain by table entry, or gain by itself for the energy. Each
+    // product is split at bit 8 of its second operand to shorten the
+    // multiplier, and the next stage adds the halves back.
     assign operand_i = $signed(delay_gain_i[4]);
     assign operand_q = $signed(delay_gain_q[4]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_valid <= 1'b0;
+            partial_valid <= 1'b0;
         end else begin
-            product_valid <= delay_valid[4];
+            partial_valid <= delay_valid[4];
         end
     end
 
     always_ff @(posedge clk) begin
-        product_energy <= delay_energy[4];
-        product_last <= delay_last[4];
-        product_tap <= delay_tap[4];
-        product_quadrant <= delay_quadrant[4];
-        product_0 <= operand_i * operand_cos;
-        product_1 <= operand_q * operand_sin;
-        product_2 <= operand_i * operand_2;
-        product_3 <= operand_q * operand_3;
+        partial_energy <= delay_energy[4];
+        partial_last <= delay_last[4];
+        partial_tap <= delay_tap[4];
+        partial_quadrant <= delay_quadrant[4];
+        partial_0_high <= operand_i * $signed(operand_cos[15:8]);
+        partial_0_low <= operand_i * $signed({1'b0, operand_cos[7:0]});
+        partial_1_high <= operand_q * $signed(operand_sin[15:8]);
+        partial_1_low <= operand_q * $signed({1'b0, operand_sin[7:0]});
+        partial_2_high <= operand_i * $signed(operand_2[15:8]);
+        partial_2_low <= operand_i * $signed({1'b0, operand_2[7:0]});
+        partial_3_high <= operand_q * $signed(operand_3[15:8]);
+        partial_3_low <= operand_q * $signed({1'b0, operand_3[7:0]});
     end
 
-    // add the partial products
+    // join the halves of each product
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+        end else begin
+            product_valid <= partial_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        product_energy <= partial_energy;
+        product_last <= partial_last;
+        product_tap <= partial_tap;
+        product_quadrant <= partial_quadrant;
+        product_0 <= (32'(partial_0_high) <<< 8) + 32'(partial_0_low);
+        product_1 <= (32'(partial_1_high) <<< 8) + 32'(partial_1_low);
+        product_2 <= (32'(partial_2_high) <<< 8) + 32'(partial_2_low);
+        product_3 <= (32'(partial_3_high) <<< 8) + 32'(partial_3_low);
+    end
+
+    // add the products, subtracting as the inverse plus one
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_valid <= 1'b0;
@@ -456,8 +537,8 @@ module dfe_coef_gen (
         sum_last <= product_last;
         sum_tap <= product_tap;
         sum_quadrant <= product_quadrant;
-        sum_a <= 33'(product_0) - 33'(product_1);
-        sum_b <= 33'(product_2) + 33'(product_3);
+        sum_a <= 33'(add_split(36'(product_0), ~36'(product_1), 1'b1));
+        sum_b <= 33'(add_split(36'(product_2), 36'(product_3), 1'b0));
     end
 
     // fold the quadrant, then round and saturate

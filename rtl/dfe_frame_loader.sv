@@ -22,12 +22,13 @@ module dfe_frame_loader (
 
     logic             accept;
     logic             last_sample;
+    logic             last_sample_next;
+    logic             near_last;
     logic [10:0]      sample_index;
     logic [10:0]      sample_index_next;
     logic             dropping;
     logic             dropping_next;
     logic             frame_ready_next;
-    logic             frame_error_next;
     logic             copying;
     logic             copying_next;
     logic [8:0]       read_address;
@@ -43,7 +44,7 @@ module dfe_frame_loader (
     logic [8:0]       copy_address_pipe [3];
 
     assign accept = s_axis_sample_tvalid & s_axis_sample_tready;
-    assign last_sample = &sample_index;
+    assign near_last = (sample_index == 11'h7fe);
     assign read_last = &read_address;
 
     // follow the frame position
@@ -51,7 +52,7 @@ module dfe_frame_loader (
         sample_index_next = sample_index;
         dropping_next = dropping;
         frame_ready_next = frame_ready;
-        frame_error_next = 1'b0;
+        last_sample_next = last_sample;
         copying_next = copying;
 
         if (accept) begin
@@ -59,14 +60,14 @@ module dfe_frame_loader (
                 dropping_next = ~s_axis_sample_tlast;
             end else if (last_sample) begin
                 sample_index_next = '0;
+                last_sample_next = 1'b0;
                 frame_ready_next = s_axis_sample_tlast;
-                frame_error_next = ~s_axis_sample_tlast;
                 dropping_next = ~s_axis_sample_tlast;
             end else if (s_axis_sample_tlast) begin
                 sample_index_next = '0;
-                frame_error_next = 1'b1;
             end else begin
                 sample_index_next = sample_index + 11'd1;
+                last_sample_next = near_last;
             end
         end
 
@@ -79,10 +80,12 @@ module dfe_frame_loader (
     end
 
     // After reset the stream position is unknown, so the loader starts by
-    // dropping samples through the next tlast.
+    // dropping samples through the next tlast. The last position is kept as a
+    // flag to keep the logic behind the late sample inputs shallow.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_index <= '0;
+            last_sample <= 1'b0;
             dropping <= 1'b1;
             frame_ready <= 1'b0;
             copying <= 1'b0;
@@ -92,12 +95,13 @@ module dfe_frame_loader (
             overrun_pulse <= 1'b0;
         end else begin
             sample_index <= sample_index_next;
+            last_sample <= last_sample_next;
             dropping <= dropping_next;
             frame_ready <= frame_ready_next;
             copying <= copying_next;
             s_axis_sample_tready <= ~frame_ready_next & ~copying_next;
             frame_complete <= frame_ready_next & ~frame_ready;
-            frame_error_pulse <= frame_error_next;
+            frame_error_pulse <= s_axis_sample_tvalid & s_axis_sample_tready & ~dropping & (s_axis_sample_tlast ^ last_sample);
             overrun_pulse <= s_axis_sample_tvalid & frame_ready & detect_busy;
         end
     end

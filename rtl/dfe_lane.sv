@@ -70,38 +70,38 @@ module dfe_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // combine pipeline control
-    logic [4:0] comb_valid_q;
+    logic [5:0] comb_valid_q;
     logic [4:0] comb_first_q;
-    logic [4:0] comb_last_q;
-    logic [2:0] comb_start_q;
-    logic [4:0] comb_column_q [5];
+    logic [5:0] comb_last_q;
+    logic [5:0] comb_start_q;
+    logic [4:0] comb_column_q [6];
 
     // delay request flags to the accumulate stage
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             comb_valid_q <= '0;
         end else begin
-            comb_valid_q <= {comb_valid_q[3:0], comb_valid};
+            comb_valid_q <= {comb_valid_q[4:0], comb_valid};
         end
     end
 
     always_ff @(posedge clk) begin
         comb_first_q <= {comb_first_q[3:0], comb_first};
-        comb_last_q <= {comb_last_q[3:0], comb_last};
-        comb_start_q <= {comb_start_q[1:0], comb_slot_start};
+        comb_last_q <= {comb_last_q[4:0], comb_last};
+        comb_start_q <= {comb_start_q[4:0], comb_slot_start};
         comb_column_q[0] <= comb_column;
-        comb_column_q[1] <= comb_column_q[0];
-        comb_column_q[2] <= comb_column_q[1];
-        comb_column_q[3] <= comb_column_q[2];
-        comb_column_q[4] <= comb_column_q[3];
+        for (int stage = 1; stage < 6; stage++) begin
+            comb_column_q[stage] <= comb_column_q[stage-1];
+        end
     end
 
-    // stage 3 sees the residual word of the request made three cycles earlier
+    // Stage 3 sees the residual word of the request made three cycles
+    // earlier. Stage 6 holds the accumulate of the same request.
     logic stage3_start;
-    logic stage3_row_start;
+    logic stage6_row_start;
 
     assign stage3_start = comb_valid_q[2] & comb_start_q[2];
-    assign stage3_row_start = stage3_start & comb_last_q[2];
+    assign stage6_row_start = comb_valid_q[5] & comb_start_q[5] & comb_last_q[5];
 
     // slot coefficient and row parameters
     logic signed [15:0] comb_c_i;
@@ -116,9 +116,10 @@ module dfe_lane #(
         end
     end
 
-    // Latch the row parameters when the last slot begins. The sequencer starts
-    // the next row's last slot no earlier than seven cycles after this row's
-    // last request, so they hold until the last symbol of the row is written.
+    // Latch the row parameters as the last slot reaches the accumulate stage.
+    // The sequencer starts the next row's last slot no earlier than nine
+    // cycles after this row's last request, so they hold until the last symbol
+    // of the row is written seven cycles after its accumulate.
     logic [5:0]  param_row;
     logic        param_zero;
     logic [15:0] param_inv;
@@ -127,7 +128,7 @@ module dfe_lane #(
     logic        param_last_sweep;
 
     always_ff @(posedge clk) begin
-        if (stage3_row_start) begin
+        if (stage6_row_start) begin
             param_row <= row_index;
             param_zero <= row_zero;
             param_inv <= row_inv;
@@ -159,9 +160,11 @@ module dfe_lane #(
     end
 
     // multiply by the conjugate coefficient
-    assign comb_k1 = 34'(comb_r_i * comb_c_difference);
-    assign comb_k2 = 34'(comb_c_i * comb_r_difference);
-    assign comb_k3 = 34'(comb_c_q * comb_r_sum);
+    always_ff @(posedge clk) begin
+        comb_k1 <= 34'(comb_r_i * comb_c_difference);
+        comb_k2 <= 34'(comb_c_i * comb_r_difference);
+        comb_k3 <= 34'(comb_c_q * comb_r_sum);
+    end
 
     always_ff @(posedge clk) begin
         product_i <= 33'(comb_k1 + comb_k3);
@@ -169,24 +172,56 @@ module dfe_lane #(
     end
 
     // accumulators
+    logic [COLUMNS-1:0]    select_column;
     logic [INDEX_BITS-1:0] accumulate_index;
     logic signed [35:0]    accumulator_i [COLUMNS];
     logic signed [35:0]    accumulator_q [COLUMNS];
+    logic signed [35:0]    selected_i;
+    logic signed [35:0]    selected_q;
+    logic signed [35:0]    previous_i;
+    logic signed [35:0]    previous_q;
     logic signed [35:0]    sum_i;
     logic signed [35:0]    sum_q;
 
-    assign accumulate_index = column_index(comb_column_q[4]);
+    assign accumulate_index = column_index(comb_column_q[5]);
 
-    // start from zero in the row's first slot
+    // decode the column a stage ahead of the read
+    always_ff @(posedge clk) begin
+        select_column <= COLUMNS'(1) << column_index(comb_column_q[3]);
+    end
+
     always_comb begin
-        if (comb_first_q[4]) begin
-            sum_i = 36'(product_i);
-            sum_q = 36'(product_q);
-        end else begin
-            sum_i = accumulator_i[accumulate_index] + 36'(product_i);
-            sum_q = accumulator_q[accumulate_index] + 36'(product_q);
+        selected_i = '0;
+        selected_q = '0;
+        for (int column = 0; column < COLUMNS; column++) begin
+            selected_i = selected_i | (accumulator_i[column] & {36{select_column[column]}});
+            selected_q = selected_q | (accumulator_q[column] & {36{select_column[column]}});
         end
     end
+
+    // Read the column's running sum one cycle ahead of its product. A lane
+    // revisits a column no sooner than two cycles later (the slot's load
+    // cycle sits between), so the sum read here is never stale.
+    always_ff @(posedge clk) begin
+        if (comb_first_q[4]) begin
+            previous_i <= '0;
+            previous_q <= '0;
+        end else begin
+            previous_i <= selected_i;
+            previous_q <= selected_q;
+        end
+    end
+
+    assign sum_i = previous_i + 36'(product_i);
+    assign sum_q = previous_q + 36'(product_q);
+
+    // a column is never read in the cycle before its own write
+    logic [INDEX_BITS-1:0] read_index;
+
+    assign read_index = column_index(comb_column_q[4]);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(comb_valid_q[4] && !comb_first_q[4] && comb_valid_q[5] && read_index == accumulate_index));
 
     // gate each accumulator pair, written once a slot
     for (genvar column = 0; column < COLUMNS; column++) begin : g_accumulator
@@ -194,7 +229,7 @@ module dfe_lane #(
 
         dfe_clock_gate u_gate (
             .clk         (clk),
-            .enable      (comb_valid_q[4] && accumulate_index == column),
+            .enable      (comb_valid_q[5] && accumulate_index == column),
             .test_enable (scan_en),
             .gated_clk   (accumulate_clk)
         );
@@ -212,8 +247,8 @@ module dfe_lane #(
     end
 
     // scaler
-    logic [2:0]         scale_valid_q;
-    logic [4:0]         scale_column_q [3];
+    logic [5:0]         scale_valid_q;
+    logic [4:0]         scale_column_q [6];
     logic signed [35:0] scale_acc_i;
     logic signed [35:0] scale_acc_q;
 
@@ -222,47 +257,70 @@ module dfe_lane #(
         if (!rst_n) begin
             scale_valid_q <= '0;
         end else begin
-            scale_valid_q <= {scale_valid_q[1:0], comb_valid_q[4] & comb_last_q[4]};
+            scale_valid_q <= {scale_valid_q[4:0], comb_valid_q[5] & comb_last_q[5]};
         end
     end
 
     always_ff @(posedge clk) begin
-        scale_column_q[0] <= comb_column_q[4];
-        scale_column_q[1] <= scale_column_q[0];
-        scale_column_q[2] <= scale_column_q[1];
+        scale_column_q[0] <= comb_column_q[5];
+        for (int stage = 1; stage < 6; stage++) begin
+            scale_column_q[stage] <= scale_column_q[stage-1];
+        end
         scale_acc_i <= sum_i;
         scale_acc_q <= sum_q;
     end
 
-    // split the 36x16 product over two 36x8 multiplies
-    logic signed [44:0] partial_low_i;
-    logic signed [44:0] partial_high_i;
-    logic signed [44:0] partial_low_q;
-    logic signed [44:0] partial_high_q;
+    // The 36x16 product is built from four 36x4 partial products, summed in
+    // pairs and then in full, one stage each.
+    function automatic logic signed [39:0] times_nibble(input logic signed [35:0] value, input logic [3:0] nibble);
+        logic signed [39:0] term_0;
+        logic signed [39:0] term_1;
+        logic signed [39:0] term_2;
+        logic signed [39:0] term_3;
+        term_0 = nibble[0] ? 40'(value) : 40'sd0;
+        term_1 = nibble[1] ? 40'(value) <<< 1 : 40'sd0;
+        term_2 = nibble[2] ? 40'(value) <<< 2 : 40'sd0;
+        term_3 = nibble[3] ? 40'(value) <<< 3 : 40'sd0;
+        return term_0 + term_1 + term_2 + term_3;
+    endfunction
 
-    logic signed [8:0] inv_low;
-    logic signed [8:0] inv_high;
+    logic signed [39:0] partial_i [4];
+    logic signed [39:0] partial_q [4];
+    logic signed [43:0] partial_low_i;
+    logic signed [43:0] partial_high_i;
+    logic signed [43:0] partial_low_q;
+    logic signed [43:0] partial_high_q;
+    logic signed [52:0] scaled_i;
+    logic signed [52:0] scaled_q;
 
-    assign inv_low = signed'({1'b0, param_inv[7:0]});
-    assign inv_high = signed'({1'b0, param_inv[15:8]});
-
+    // form the partial products
     always_ff @(posedge clk) begin
-        partial_low_i <= scale_acc_i * inv_low;
-        partial_high_i <= scale_acc_i * inv_high;
-        partial_low_q <= scale_acc_q * inv_low;
-        partial_high_q <= scale_acc_q * inv_high;
+        for (int nibble = 0; nibble < 4; nibble++) begin
+            partial_i[nibble] <= times_nibble(scale_acc_i, param_inv[4*nibble +: 4]);
+            partial_q[nibble] <= times_nibble(scale_acc_q, param_inv[4*nibble +: 4]);
+        end
+    end
+
+    // add them in pairs
+    always_ff @(posedge clk) begin
+        partial_low_i <= 44'(partial_i[0]) + (44'(partial_i[1]) <<< 4);
+        partial_high_i <= 44'(partial_i[2]) + (44'(partial_i[3]) <<< 4);
+        partial_low_q <= 44'(partial_q[0]) + (44'(partial_q[1]) <<< 4);
+        partial_high_q <= 44'(partial_q[2]) + (44'(partial_q[3]) <<< 4);
+    end
+
+    // add the pairs
+    always_ff @(posedge clk) begin
+        scaled_i <= 53'(partial_low_i) + (53'(partial_high_i) <<< 8);
+        scaled_q <= 53'(partial_low_q) + (53'(partial_high_q) <<< 8);
     end
 
     // Shift by s - 1 here and finish the rounding in the next stage, since
     // round_s(v) equals ((v >>> (s - 1)) + 1) >>> 1.
-    logic signed [52:0] scaled_i;
-    logic signed [52:0] scaled_q;
     logic [5:0]         floor_shift;
     logic signed [43:0] shifted_i;
     logic signed [43:0] shifted_q;
 
-    assign scaled_i = 53'(partial_low_i) + (53'(partial_high_i) <<< 8);
-    assign scaled_q = 53'(partial_low_q) + (53'(partial_high_q) <<< 8);
     assign floor_shift = param_shift - 6'd1;
 
     always_ff @(posedge clk) begin
@@ -283,10 +341,10 @@ module dfe_lane #(
     logic signed [7:0]    old_i;
     logic signed [7:0]    old_q;
 
-    // read the old symbol as the column enters the multiply stage
-    assign symbol_read = comb_valid_q[3] & comb_last_q[3];
-    assign symbol_read_bank = column_bank(comb_column_q[3][1:0]);
-    assign symbol_read_address = {param_row, comb_column_q[3][4:2]};
+    // read the old symbol as the column enters the pair sums
+    assign symbol_read = scale_valid_q[1];
+    assign symbol_read_bank = column_bank(scale_column_q[1][1:0]);
+    assign symbol_read_address = {param_row, scale_column_q[1][4:2]};
 
     always_ff @(posedge clk) begin
         old_bank_q[0] <= symbol_read_bank;
@@ -330,17 +388,22 @@ module dfe_lane #(
 
     // refresh
 
+    // The rounded value (v + 1) >>> 1 exceeds 2047 exactly when v > 4094 and
+    // falls below -2048 exactly when v < -4097, so only the low 13 bits of v
+    // need the increment.
+    /* verilator lint_off UNUSEDSIGNAL */
     function automatic logic signed [11:0] saturate_rounded(input logic signed [43:0] value);
-        logic signed [42:0] rounded;
-        rounded = 43'((value + 44'sd1) >>> 1);
-        if (rounded > 43'sd2047) begin
+        logic [12:0] incremented;
+        incremented = value[12:0] + 13'd1;
+        if (value > 44'sd4094) begin
             return 12'sd2047;
-        end else if (rounded < -43'sd2048) begin
+        end else if (value < -44'sd4097) begin
             return -12'sd2048;
         end else begin
-            return rounded[11:0];
+            return incremented[12:1];
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     function automatic logic signed [11:0] add_old(input logic signed [11:0] delta, input logic signed [7:0] old);
         logic signed [12:0] total;
@@ -387,10 +450,14 @@ module dfe_lane #(
     logic signed [8:0]  change_i;
     logic signed [8:0]  change_q;
 
+    // round and saturate the scaled change
+    always_ff @(posedge clk) begin
+        delta_i <= saturate_rounded(shifted_i);
+        delta_q <= saturate_rounded(shifted_q);
+    end
+
     // a row without taps inside the frame keeps its symbols
     always_comb begin
-        delta_i = saturate_rounded(shifted_i);
-        delta_q = saturate_rounded(shifted_q);
         if (param_zero) begin
             soft_i = 12'(old_i);
             soft_q = 12'(old_q);
@@ -410,8 +477,8 @@ module dfe_lane #(
     logic [4:0]            refresh_column;
     logic                  refresh_valid;
 
-    assign refresh_valid = scale_valid_q[2];
-    assign refresh_column = scale_column_q[2];
+    assign refresh_valid = scale_valid_q[5];
+    assign refresh_column = scale_column_q[5];
     assign refresh_index = column_index(refresh_column);
 
     // register the refreshed symbol and the soft value
@@ -419,12 +486,15 @@ module dfe_lane #(
     logic [4:0]  write_column;
     logic [15:0] new_symbol;
     logic        write_valid;
+    logic        soft_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
+            soft_write <= 1'b0;
         end else begin
             write_valid <= refresh_valid;
+            soft_write <= refresh_valid & param_last_sweep;
         end
     end
 
@@ -439,7 +509,7 @@ module dfe_lane #(
     assign symbol_write_address = {param_row, write_column[4:2]};
     assign symbol_write_data = new_symbol;
 
-    assign soft_valid = write_valid & param_last_sweep;
+    assign soft_valid = soft_write;
     assign soft_column = write_column;
     assign soft_data = soft_value;
 
@@ -448,7 +518,7 @@ module dfe_lane #(
     // One buffer serves both rows. The previous row's last cancel slot and
     // this row's last combine slot both use the smallest-delay tap, so they
     // visit the columns in the same order, and the cancel slot starts first.
-    // Each entry is read at least six cycles before it is overwritten.
+    // Each entry is read at least nine cycles before it is overwritten.
     logic [17:0] change [COLUMNS];
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_change
@@ -470,38 +540,45 @@ module dfe_lane #(
     end
 
     // cancellation
-    logic [3:0] can_valid_q;
-    logic [1:0] can_start_q;
-    logic [4:0] can_column_q [2];
+    logic [6:0] can_valid_q;
+    logic [3:0] can_start_q;
+    logic [4:0] can_column_q [3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             can_valid_q <= '0;
         end else begin
-            can_valid_q <= {can_valid_q[2:0], can_valid};
+            can_valid_q <= {can_valid_q[5:0], can_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        can_start_q <= {can_start_q[0], can_slot_start};
+        can_start_q <= {can_start_q[2:0], can_slot_start};
         can_column_q[0] <= can_column;
         can_column_q[1] <= can_column_q[0];
+        can_column_q[2] <= can_column_q[1];
     end
 
+    // fetch the symbol change
+    logic [INDEX_BITS-1:0] can_index;
+    logic [17:0]           dx_word;
+
+    assign can_index = column_index(can_column_q[2]);
+
+    always_ff @(posedge clk) begin
+        dx_word <= change[can_index];
+    end
+
+    // form the operand sums and take the slot's coefficient
     logic signed [15:0] can_c_i;
     logic signed [15:0] can_c_q;
     logic signed [16:0] can_c_sum;
     logic signed [8:0]  dx_i;
     logic signed [9:0]  dx_sum;
     logic signed [9:0]  dx_difference;
-    logic [17:0]        dx_word;
-    logic [INDEX_BITS-1:0] can_index;
 
-    assign can_index = column_index(can_column_q[1]);
-
-    // fetch the coefficient and the symbol change
     always_ff @(posedge clk) begin
-        if (can_valid_q[1] && can_start_q[1]) begin
+        if (can_valid_q[3] && can_start_q[3]) begin
             can_c_i <= can_coef_i;
             can_c_q <= can_coef_q;
             can_c_sum <= 17'(signed'(can_coef_i)) + 17'(signed'(can_coef_q));
@@ -511,34 +588,40 @@ module dfe_lane #(
         dx_difference <= 10'(signed'(dx_word[17:9])) - 10'(signed'(dx_word[8:0]));
     end
 
-    assign dx_word = change[can_index];
-
     // Three multiplies again: c * dx = (k1 - k3) + j (k1 + k2) with
     // k1 = dx.I (c.I + c.Q), k2 = c.I (dx.Q - dx.I) and k3 = c.Q (dx.I + dx.Q).
-    logic signed [25:0] term_i;
-    logic signed [25:0] term_q;
     logic signed [26:0] can_k1;
     logic signed [26:0] can_k2;
     logic signed [26:0] can_k3;
 
-    assign can_k1 = 27'(dx_i * can_c_sum);
-    assign can_k2 = 27'(can_c_i * dx_difference);
-    assign can_k3 = 27'(can_c_q * dx_sum);
-    logic signed [15:0] can_r_i;
-    logic signed [15:0] can_r_q;
+    always_ff @(posedge clk) begin
+        can_k1 <= 27'(dx_i * can_c_sum);
+        can_k2 <= 27'(can_c_i * dx_difference);
+        can_k3 <= 27'(can_c_q * dx_sum);
+    end
+
+    // round the cancellation term
+    logic signed [18:0] rounded_i;
+    logic signed [18:0] rounded_q;
 
     always_ff @(posedge clk) begin
-        term_i <= 26'(can_k1 - can_k3);
-        term_q <= 26'(can_k1 + can_k2);
-        can_r_i <= can_data[15:0];
-        can_r_q <= can_data[31:16];
+        rounded_i <= 19'((can_k1 - can_k3 + 27'sd64) >>> 7);
+        rounded_q <= 19'((can_k1 + can_k2 + 27'sd64) >>> 7);
+    end
+
+    // hold the residual word until the term is ready
+    logic [31:0] can_r_q [4];
+
+    always_ff @(posedge clk) begin
+        can_r_q[0] <= can_data;
+        can_r_q[1] <= can_r_q[0];
+        can_r_q[2] <= can_r_q[1];
+        can_r_q[3] <= can_r_q[2];
     end
 
     // subtract with saturation
-    function automatic logic signed [16:0] subtract_term(input logic signed [15:0] residual, input logic signed [25:0] term);
-        logic signed [18:0] rounded;
+    function automatic logic signed [16:0] subtract_term(input logic signed [15:0] residual, input logic signed [18:0] rounded);
         logic signed [19:0] difference;
-        rounded = 19'((term + 26'sd64) >>> 7);
         difference = 20'(residual) - 20'(rounded);
         if (difference > 20'sd32767) begin
             return {1'b1, 16'sh7fff};
@@ -552,8 +635,8 @@ module dfe_lane #(
     logic [16:0] updated_i;
     logic [16:0] updated_q;
 
-    assign updated_i = subtract_term(can_r_i, term_i);
-    assign updated_q = subtract_term(can_r_q, term_q);
+    assign updated_i = subtract_term(can_r_q[3][15:0], rounded_i);
+    assign updated_q = subtract_term(can_r_q[3][31:16], rounded_q);
 
     logic write_saturated;
 
@@ -566,7 +649,7 @@ module dfe_lane #(
         if (!rst_n) begin
             can_write_valid <= 1'b0;
         end else begin
-            can_write_valid <= can_valid_q[3];
+            can_write_valid <= can_valid_q[6];
         end
     end
 

@@ -36,6 +36,7 @@ module dfe_sequencer #(
     output logic                   row_taken,
 
     input  logic                   buffer_free,
+    input  logic                   next_buffer_free,
     output logic                   row_commit,
     output logic                   row_last,
 
@@ -74,16 +75,17 @@ module dfe_sequencer #(
     localparam int STEP_BITS = (LANES == 2) ? 4 : 5;
 
     // Counted from the row switch, this wait puts the first cancel request
-    // seven cycles after the row's last combine request, when the lane holds
-    // the row's last symbol change.
-    localparam int CANCEL_LEAD = 3;
+    // ten cycles after the row's last combine request. The lane stores a
+    // symbol change 13 cycles after its combine request and reads it three
+    // cycles after its cancel request.
+    localparam int CANCEL_LEAD = 6;
 
-    // The commit goes out with the row's last soft value, ten cycles after
+    // The commit goes out with the row's last soft value, 14 cycles after
     // the row's last combine decision.
-    localparam int COMMIT_DELAY = 9;
+    localparam int COMMIT_DELAY = 13;
 
     // The frame ends once the last cancel writes are in the banks.
-    localparam int DRAIN = 8;
+    localparam int DRAIN = 12;
 
     // frame control
     typedef enum logic [1:0] {
@@ -264,6 +266,7 @@ module dfe_sequencer #(
     logic [3:0]        cancel_count;
     logic [11:0][15:0] cancel_set_i;
     logic [11:0][15:0] cancel_set_q;
+    logic [11:0][6:0]  cancel_rows;
     logic              cancel_set_clk;
     logic              switch_now;
 
@@ -281,6 +284,9 @@ module dfe_sequencer #(
         cancel_count <= combine_zero ? 4'd0 : combine_count;
         cancel_set_i <= combine_set_i;
         cancel_set_q <= combine_set_q;
+        for (int tap = 0; tap < 12; tap++) begin
+            cancel_rows[tap] <= 7'(combine_row) + 7'(tap_delay[tap]);
+        end
     end
 
     // A combine slot may start only when no cancel slot of the previous row
@@ -289,17 +295,18 @@ module dfe_sequencer #(
     logic [3:0]  combine_index;
     logic [3:0]  cancel_index;
     logic [6:0]  candidate_row;
+    logic [3:0]  first_index;
     logic [11:0] cancel_pending;
     logic        hazard;
 
-    assign candidate_row = 7'(combine_row) + 7'(tap_delay[combine_index]);
+    assign first_index = row_energy_zero ? tap_total - 4'd1 : tap_total - row_inside_count;
 
     always_comb begin
         for (int tap = 0; tap < 12; tap++) begin
             cancel_pending[tap] = cancel_state != CANCEL_IDLE
                 && 4'(tap) >= cancel_index
                 && 4'(tap) < tap_total
-                && 7'(cancel_row) + 7'(tap_delay[tap]) == candidate_row;
+                && cancel_rows[tap] == candidate_row;
         end
     end
 
@@ -334,12 +341,22 @@ module dfe_sequencer #(
         if (combine_last_slot && !cancel_all_started) begin
             combine_start = 1'b0;
         end
-        if (combine_first_slot && lane_last_sweep && (commit_busy || !buffer_free)) begin
+        // While the previous row still commits, the next row fills the other buffer
+        if (combine_first_slot && lane_last_sweep && (commit_busy ? !next_buffer_free : !buffer_free)) begin
             combine_start = 1'b0;
         end
     end
 
     assign combine_end = combine_state == COMBINE_SLOT && combine_step == STEP_BITS'(SLOT - 1);
+
+    // form the residual row of the next slot
+    always_ff @(posedge clk) begin
+        if (take_now) begin
+            candidate_row <= 7'(take_row) + 7'(tap_delay[first_index]);
+        end else if (combine_end && !combine_last_slot) begin
+            candidate_row <= 7'(combine_row) + 7'(tap_delay[combine_index + 4'd1]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -360,11 +377,7 @@ module dfe_sequencer #(
                     if (row_valid) begin
                         combine_state <= COMBINE_LOAD;
                         combine_first_slot <= 1'b1;
-                        if (row_energy_zero) begin
-                            combine_index <= tap_total - 4'd1;
-                        end else begin
-                            combine_index <= tap_total - row_inside_count;
-                        end
+                        combine_index <= first_index;
                     end
                 end
                 COMBINE_LOAD, COMBINE_WAIT: begin
@@ -433,7 +446,7 @@ module dfe_sequencer #(
 
     // cancel engine
     logic [STEP_BITS-1:0] cancel_step;
-    logic [1:0]           cancel_wait_count;
+    logic [2:0]           cancel_wait_count;
     logic [5:0]           cancel_target_row;
     logic [4:0]           cancel_doppler;
     logic [15:0]          cancel_coef_i;
@@ -454,7 +467,7 @@ module dfe_sequencer #(
                 CANCEL_IDLE: begin
                     if (switch_now) begin
                         cancel_state <= CANCEL_WAIT;
-                        cancel_wait_count <= 2'(CANCEL_LEAD);
+                        cancel_wait_count <= 3'(CANCEL_LEAD);
                         if (combine_zero) begin
                             cancel_index <= tap_total;
                         end else begin
@@ -464,7 +477,7 @@ module dfe_sequencer #(
                 end
                 CANCEL_WAIT: begin
                     if (cancel_wait_count != 0) begin
-                        cancel_wait_count <= cancel_wait_count - 2'd1;
+                        cancel_wait_count <= cancel_wait_count - 3'd1;
                     end else if (cancel_count == 0) begin
                         cancel_state <= CANCEL_IDLE;
                     end else begin
@@ -505,7 +518,7 @@ module dfe_sequencer #(
     // column order
 
     // Both engines take the bank pair whose parity matches the cycle, so the
-    // cancel writes, five cycles later, always land on the other pair.
+    // cancel writes, nine cycles later, always land on the other pair.
     logic phase;
 
     always_ff @(posedge clk or negedge rst_n) begin

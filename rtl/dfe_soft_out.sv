@@ -12,12 +12,19 @@ module dfe_soft_out #(
     input  logic                  row_commit,
     input  logic                  row_last,
     output logic                  buffer_free,
+    output logic                  next_buffer_free,
     output logic                  frame_done_pulse,
     output logic [47:0]           m_axis_soft_tdata,
     output logic                  m_axis_soft_tvalid,
     output logic                  m_axis_soft_tlast,
     input  logic                  m_axis_soft_tready
 );
+
+    logic [LANES-1:0]       write_valid;
+    logic [LANES-1:0][4:0]  write_column;
+    logic [LANES-1:0][23:0] write_data;
+    logic                   commit;
+    logic                   commit_last;
 
     logic [1:0]  buffer_clk;
     logic [1:0]  buffer_write;
@@ -29,24 +36,47 @@ module dfe_soft_out #(
     logic [1:0]  full;
     logic [1:0]  last;
     logic [3:0]  beat;
+    logic        load_stage;
     logic        push;
     logic        release_buffer;
     logic [1:0][47:0] buffer_beat;
     logic [47:0] beat_data;
     logic        beat_last;
 
+    logic        stage_valid;
+    logic [47:0] stage_data;
+    logic        stage_last;
+
     logic        load_out;
     logic        skid_valid;
     logic [47:0] skid_data;
     logic        skid_last;
+
+    // Register the lane writes and the row commit together, so the commit
+    // still follows the row's last write.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= '0;
+            commit <= 1'b0;
+        end else begin
+            write_valid <= wr_valid;
+            commit <= row_commit;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_column <= wr_column;
+        write_data <= wr_data;
+        commit_last <= row_last;
+    end
 
     // Route the lane writes to columns. A column is only ever written by the
     // lane that owns it (bit 1 of the column at two lanes), so no merge is needed.
     for (genvar c = 0; c < 32; c++) begin : g_route
         localparam int OWNER = (LANES == 1) ? 0 : (c / 2) % 2;
 
-        assign column_write[c] = wr_valid[OWNER] & (wr_column[OWNER] == 5'(c));
-        assign column_data[c] = wr_data[OWNER];
+        assign column_write[c] = write_valid[OWNER] & (write_column[OWNER] == 5'(c));
+        assign column_data[c] = write_data[OWNER];
     end
 
     // Each row buffer has its own clock gate, opened only in the cycles in
@@ -54,7 +84,7 @@ module dfe_soft_out #(
     for (genvar j = 0; j < 2; j++) begin : g_buffer
         logic [23:0] row_data [32];
 
-        assign buffer_write[j] = (|wr_valid) & (fill_index == 1'(j));
+        assign buffer_write[j] = (|write_valid) & (fill_index == 1'(j));
 
         dfe_clock_gate u_gate (
             .clk         (clk),
@@ -75,10 +105,13 @@ module dfe_soft_out #(
         assign buffer_beat[j] = {row_data[{beat, 1'b1}], row_data[{beat, 1'b0}]};
     end
 
-    // track filled and sent buffers
-    assign buffer_free = ~full[fill_index];
-    assign push = full[send_index] & ~skid_valid;
-    assign release_buffer = push & (&beat);
+    // Track filled and sent buffers. In the cycle of a registered commit the
+    // fill index has not yet turned, so report the buffer that comes next.
+    assign buffer_free = commit ? ~full[~fill_index] : ~full[fill_index];
+    assign next_buffer_free = ~full[~fill_index];
+    assign push = stage_valid & ~skid_valid;
+    assign load_stage = full[send_index] & (~stage_valid | push);
+    assign release_buffer = load_stage & (&beat);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -88,18 +121,18 @@ module dfe_soft_out #(
             last <= '0;
             beat <= '0;
         end else begin
-            if (row_commit) begin
+            if (commit) begin
                 fill_index <= ~fill_index;
-                last[fill_index] <= row_last;
+                last[fill_index] <= commit_last;
             end
             for (int j = 0; j < 2; j++) begin
-                if (row_commit && fill_index == 1'(j)) begin
+                if (commit && fill_index == 1'(j)) begin
                     full[j] <= 1'b1;
                 end else if (release_buffer && send_index == 1'(j)) begin
                     full[j] <= 1'b0;
                 end
             end
-            if (push) begin
+            if (load_stage) begin
                 beat <= beat + 4'd1;
             end
             if (release_buffer) begin
@@ -108,12 +141,30 @@ module dfe_soft_out #(
         end
     end
 
-    // pick the next beat
+    // pick the next beat a cycle ahead of the output stage
     assign beat_data = buffer_beat[send_index];
     assign beat_last = last[send_index] & (&beat);
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+        end else if (load_stage) begin
+            stage_valid <= 1'b1;
+        end else if (push) begin
+            stage_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_stage) begin
+            stage_data <= beat_data;
+            stage_last <= beat_last;
+        end
+    end
+
     // The decoder's ready arrives late in the cycle, so it only steers the
-    // output and skid registers, and the buffers see the skid register's state.
+    // output register and the skid flag. The skid register copies the stage
+    // whenever it is empty, and the buffers see only the skid flag.
     assign load_out = ~m_axis_soft_tvalid | m_axis_soft_tready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -131,11 +182,13 @@ module dfe_soft_out #(
                     skid_valid <= 1'b0;
                 end else begin
                     m_axis_soft_tvalid <= push;
-                    m_axis_soft_tlast <= push & beat_last;
+                    m_axis_soft_tlast <= push & stage_last;
                 end
             end else if (push) begin
                 skid_valid <= 1'b1;
-                skid_last <= beat_last;
+            end
+            if (!skid_valid) begin
+                skid_last <= stage_last;
             end
             frame_done_pulse <= m_axis_soft_tvalid & m_axis_soft_tlast & m_axis_soft_tready;
         end
@@ -146,10 +199,11 @@ module dfe_soft_out #(
             if (skid_valid) begin
                 m_axis_soft_tdata <= skid_data;
             end else begin
-                m_axis_soft_tdata <= beat_data;
+                m_axis_soft_tdata <= stage_data;
             end
-        end else if (push) begin
-            skid_data <= beat_data;
+        end
+        if (!skid_valid) begin
+            skid_data <= stage_data;
         end
     end
 

@@ -49,8 +49,9 @@ module dfe_tap_table (
     logic [11:0][4:0]  wait_doppler;
     logic [11:0][15:0] wait_gain_i;
     logic [11:0][15:0] wait_gain_q;
-    logic [TAPS-1:0]   below;
     logic              wait_full;
+    logic [3:0]        sort_count;
+    logic [TAPS-2:0]   swap;
 
     // open the port for a pending frame or for lists to drop after reset
     assign s_axis_tap_tready = reset_done & (drop_lists | frame_pending);
@@ -78,10 +79,11 @@ module dfe_tap_table (
                 in_list <= ~s_axis_tap_tlast;
             end
 
-            if (frame_complete) begin
-                frame_pending <= 1'b1;
-            end else if (accept_last & ~drop_word) begin
+            // A one-word list taken with the completion pairs at once
+            if (accept_last & ~drop_word) begin
                 frame_pending <= 1'b0;
+            end else if (frame_complete) begin
+                frame_pending <= 1'b1;
             end
 
             // Drop the list of a frame that the loader dropped. While a kept
@@ -119,38 +121,48 @@ module dfe_tap_table (
         word_gain_q <= s_axis_tap_tdata[47:32];
     end
 
-    // find the entries that move down for the new tap
+    assign wait_full = (wait_count == 4'(TAPS));
+
+    // Sort the complete list by descending delay with odd-even transposition
+    // rounds, one a cycle. Only a strictly smaller delay moves back, so taps of
+    // equal delay keep their arrival order.
     always_comb begin
-        for (int i = 0; i < TAPS; i++) begin
-            below[i] = (4'(i) < wait_count) & (wait_delay[i] < word_delay);
+        for (int i = 0; i < TAPS - 1; i++) begin
+            swap[i] = (sort_count != 4'd0)
+                & (1'(i) == sort_count[0])
+                & (4'(i + 1) < wait_count)
+                & (wait_delay[i] < wait_delay[i+1]);
         end
     end
 
-    assign wait_full = (wait_count == 4'(TAPS));
-
-    // insert the word behind every entry of equal or larger delay
+    // append each word, then swap pairs while the sort runs
     always_ff @(posedge clk) begin
         if (word_valid & ~wait_full) begin
-            for (int i = 0; i < TAPS; i++) begin
-                if (i > 0 && below[i-1]) begin
-                    wait_delay[i] <= wait_delay[i-1];
-                    wait_doppler[i] <= wait_doppler[i-1];
-                    wait_gain_i[i] <= wait_gain_i[i-1];
-                    wait_gain_q[i] <= wait_gain_q[i-1];
-                end else if (below[i] | (4'(i) == wait_count)) begin
-                    wait_delay[i] <= word_delay;
-                    wait_doppler[i] <= word_doppler;
-                    wait_gain_i[i] <= word_gain_i;
-                    wait_gain_q[i] <= word_gain_q;
+            wait_delay[wait_count] <= word_delay;
+            wait_doppler[wait_count] <= word_doppler;
+            wait_gain_i[wait_count] <= word_gain_i;
+            wait_gain_q[wait_count] <= word_gain_q;
+        end else begin
+            for (int i = 0; i < TAPS - 1; i++) begin
+                if (swap[i]) begin
+                    wait_delay[i] <= wait_delay[i+1];
+                    wait_doppler[i] <= wait_doppler[i+1];
+                    wait_gain_i[i] <= wait_gain_i[i+1];
+                    wait_gain_q[i] <= wait_gain_q[i+1];
+                    wait_delay[i+1] <= wait_delay[i];
+                    wait_doppler[i+1] <= wait_doppler[i];
+                    wait_gain_i[i+1] <= wait_gain_i[i];
+                    wait_gain_q[i+1] <= wait_gain_q[i];
                 end
             end
         end
     end
 
-    // count the waiting list and mark it complete
+    // count the waiting list, sort it after its last word, then mark it complete
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wait_count <= '0;
+            sort_count <= '0;
             list_ready <= 1'b0;
             list_too_long_pulse <= 1'b0;
         end else begin
@@ -158,12 +170,18 @@ module dfe_tap_table (
 
             if (frame_start) begin
                 wait_count <= '0;
+                sort_count <= '0;
                 list_ready <= 1'b0;
             end else if (word_valid) begin
                 if (!wait_full) begin
                     wait_count <= wait_count + 4'd1;
                 end
                 if (word_last) begin
+                    sort_count <= 4'(TAPS);
+                end
+            end else if (sort_count != 4'd0) begin
+                sort_count <= sort_count - 4'd1;
+                if (sort_count == 4'd1) begin
                     list_ready <= 1'b1;
                 end
             end

@@ -70,6 +70,21 @@ module dfe_xbar_write #(
     assign write_bank = write_bank_q[WRITE_DELAY-1];
     assign write_address = write_address_q[WRITE_DELAY-1];
 
+    // Sort the lanes' write words by bank one stage ahead of the write, so
+    // that the long route from the lanes ends in a flip-flop.
+    logic [3:0][31:0] bank_write_data;
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 4; bank++) begin
+            bank_write_data[bank] <= lane_write_data[0];
+            for (int lane = 1; lane < LANES; lane++) begin
+                if (write_bank_q[WRITE_DELAY-2][lane] == 2'(bank)) begin
+                    bank_write_data[bank] <= lane_write_data[lane];
+                end
+            end
+        end
+    end
+
     // combine reads, cancel writes and the frame copy use port A, cancel reads port B
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
@@ -87,7 +102,7 @@ module dfe_xbar_write #(
                     bank_a_enable[bank] = 1'b1;
                     bank_a_write[bank] = 1'b1;
                     bank_a_address[bank] = write_address[lane];
-                    bank_a_write_data[bank] = lane_write_data[lane];
+                    bank_a_write_data[bank] = bank_write_data[bank];
                 end
             end
             bank_b_enable[bank] = read_b_enable[bank];
@@ -120,8 +135,8 @@ module dfe_xbar_write #(
         assert property (@(posedge clk) disable iff (!rst_n) bank_users[bank] <= 2);
     end
 
-    // every write follows its read by exactly the write delay
-    assert property (@(posedge clk) disable iff (!rst_n) lane_write_valid == {LANES{write_valid}});
+    // every lane word arrives one cycle before its write
+    assert property (@(posedge clk) disable iff (!rst_n) lane_write_valid == {LANES{write_valid_q[WRITE_DELAY-2]}});
 
     // no read of an entry whose cancel write is still in flight
     logic read_in_flight;

@@ -44,7 +44,7 @@ module iapetus_dfe #(
 
     // Cancel writes trail their reads by this many cycles at the residual
     // banks. It must match the lane's cancel pipeline.
-    localparam int WRITE_DELAY = 5;
+    localparam int WRITE_DELAY = 9;
 
     // the chains are stitched during implementation
     assign scan_out = '0;
@@ -250,6 +250,7 @@ module iapetus_dfe #(
 
     // sequencer
     logic                  buffer_free;
+    logic                  next_buffer_free;
     logic                  row_commit;
     logic                  row_last;
     logic                  frame_soft;
@@ -309,6 +310,7 @@ module iapetus_dfe #(
         .row_coef_q       (row_coef_q),
         .row_taken        (row_taken),
         .buffer_free      (buffer_free),
+        .next_buffer_free (next_buffer_free),
         .row_commit       (row_commit),
         .row_last         (row_last),
         .detect_busy      (detect_busy),
@@ -492,6 +494,7 @@ module iapetus_dfe #(
         .row_commit         (row_commit),
         .row_last           (row_last),
         .buffer_free        (buffer_free),
+        .next_buffer_free   (next_buffer_free),
         .frame_done_pulse   (frame_done_pulse),
         .m_axis_soft_tdata  (m_axis_soft_tdata),
         .m_axis_soft_tvalid (m_axis_soft_tvalid),
