@@ -34,15 +34,18 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 8696
 export ABC_AREA = 1
-# Booth multipliers in place of the stock Kogge-Stone map: the stock map roughly
-# doubled the lanes' multipliers, and the adders still meet the period.
-export SYNTH_OPERATIONS_ARGS = -booth
+# Booth multipliers, with the Kogge-Stone carry map kept for the adders: a
+# ripple 36-bit add took 7.7 ns at the slow corner and 6.1 ns with the map.
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Floorplan
-# The trial netlist after scan replacement holds 1.13 mm2 of cells (52,700 instances) beside 1.18 mm2 of
-# macros. At 46% the core takes 5.02 mm2, which is 2,746 by 1,830 um at 1.5 to 1 on the site and row grid.
-export CORE_WIDTH = 2745.6
-export CORE_HEIGHT = 1829.52
+# The trial netlist holds 60,020 cells once the ABC buffers are gone. With 12,919 tie cells and scan flip-flops
+# it has 1.271 mm2 of cells beside 1.182 mm2 of macros, 2.453 mm2 in all, so 46% asks for a core of 5.333 mm2.
+# At 1.5 to 1 that is 1,885.5 um high, which rounds to 499 rows of 3.78 um (1,886.22 um), and 1.5 times that
+# rounds to 5,894 sites of 0.48 um (2,829.12 um). The core then holds 5.336 mm2 at 46.0%. Hold cells are
+# left out, because the 1,000 delay cells of the budget add at most 0.016 mm2 (0.3 points).
+export CORE_WIDTH = 2829.12
+export CORE_HEIGHT = 1886.22
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
@@ -77,4 +80,5 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_layers.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

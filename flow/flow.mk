@@ -23,7 +23,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/floorpl
     $(FLOW_SCRIPTS)/make_tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
 FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl
-FLOW_ROUTE_INPUTS =
+FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/global_route_layers.tcl
 FLOW_FINAL_INPUTS =
 
 # Write a stage's input digest, touching the file only when the digest changes
@@ -89,6 +89,15 @@ final: $(FLOW_RESULTS)/6_final.odb
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+
+# Picture of the placed design for the run records
+PICTURE_DIR = $(FLOW_WORK)/picture
+.PHONY: picture
+picture: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(PICTURE_DIR)
+	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(PICTURE_DIR)/3_place.def" | openroad -no_init -no_splash -exit
+	PICTURE_DEF=$(PICTURE_DIR)/3_place.def PICTURE_PNG=$(FLOW_PROJECT)/runs/iapetus_dfe_placed.png \
+	    klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py
 
 # Continuous integration: through global placement, then the constraint, macro and supply checks
 .PHONY: flow-ci

@@ -1,9 +1,6 @@
-# Global routing resources
+# Routing layers
 
-# Reserve Metal2 for pin access and thin the layers above, which shortens detailed routing
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
+# Give the placer the full track capacity
+# The routing layer adjustments wait for global routing (global_route_layers.tcl). Read here, they would thin
+# Metal2 to a third and make the placer's congestion estimate chase overflow that detailed routing never sees.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -42,9 +42,9 @@ add_pdn_stripe -grid row_macros -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.
 add_pdn_connect -grid row_macros -layers {Metal4 Metal5}
 add_pdn_connect -grid row_macros -layers {Metal5 TopMetal1}
 
-# Grid the turned macros
-# Turned a quarter, their Metal4 bars run east-west beside the Metal5 stripes, so no via can join them. Their own
-# TopMetal1 straps cross the bars instead, with stacked vias down to Metal4.
+# Hang the turned macros on the core straps
+# Turned a quarter, their Metal4 bars run east-west beside the Metal5 stripes, so no via can join them. The core's
+# TopMetal1 straps run on over them and stacked vias drop to the bars. Straps of their own would form islands that
+# no core strap reaches, and check_power_grid then fails the whole net.
 define_pdn_grid -name turned_macros -voltage_domains CORE -macro -cells $macro_cells -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid turned_macros -layer TopMetal1 -width $strap_width -spacing 4.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid turned_macros -layers {Metal4 TopMetal1}

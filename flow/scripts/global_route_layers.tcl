@@ -1,0 +1,7 @@
+# Global routing resources
+
+# Reserve Metal2 for pin access and thin the layers above, which shortens detailed routing
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,33 @@
+Implementation runs
+===================
+
+Every run of the flow on the full design is listed here, oldest first. Timing
+is read at ``slow_1p08V_125C`` in mode ``func`` (scan and clock gates in, 5%
+derates, 260 ps setup uncertainty) with the parasitics of the stage reached.
+Hold is read at ``fast_1p32V_m40C``, before any hold repair until the clock
+tree is built. Overflow is that of global routing on the stage's database, and
+the DRC count is that of the detailed router, so it reads n/a before routing.
+Area is the core area with its utilization by cells and macros.
+
+==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
+Date        RTL         Change                                             Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
+2026-12-22  on bfea3f4  first full RTL, two lanes                          placed            -8.39     -17,488   -0.24      0         n/a  5.86 mm2, 47.8%
+2026-12-22  40f8ded     one lane, core re-derived                          placed            -9.75     -16,307   -0.24      0         n/a  5.02 mm2, 47.5%
+2026-12-22  on e428b1b  Booth multipliers, CI flow; supply check failed    global placement  not read  not read  not read   not read  n/a  5.02 mm2
+2026-12-22  ff431e7     pipelined RTL, supply grid fixed, core re-derived  placed            -3.41     -251.9    -0.23      0         n/a  5.34 mm2, 47.4%
+==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
+
+Records
+-------
+
+The runs that decided something have a record of their own:
+
+* Two-lane trial placement (``2026-12-22-two-lane-placement.rst``)
+* One-lane trial placement (``2026-12-22-one-lane-placement.rst``)
+* Supply check (``2026-12-22-supply-check.rst``)
+* Pipelined placement (``2026-12-22-pipelined-placement.rst``)
+
+The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
+by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
+blue with their Metal4 supply bars, and the TopMetal1 straps in orange.
