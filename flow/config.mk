@@ -65,6 +65,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
 export SCAN_CHAINS = 16
 export SPARE_CELL_PERCENT = 1
 export SPARE_AREAS = *lane* *regs*

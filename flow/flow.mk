@@ -21,7 +21,7 @@ FLOW_SDC_FILES = $(FLOW_PROJECT)/constraints/iapetus_dfe.func.sdc $(FLOW_PROJECT
 FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_SDC_FILES)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl \
     $(FLOW_SCRIPTS)/make_tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl
-FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
+FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/post_detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
 FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/global_route_layers.tcl
 FLOW_FINAL_INPUTS =
