@@ -493,10 +493,12 @@ total                                                 13     1.1824
 
 The core is sized for 46% utilization of cells and macros together. The cell
 area is taken from the trial netlist after scan insertion, counting tie and
-hold cells, and is expected between 0.65 and 0.85 mm2. The core area is then
-(0.65 + 1.182) / 0.46 = 3.98 mm2 to (0.85 + 1.182) / 0.46 = 4.42 mm2, which
-at 1.5:1 with the long side east-west is about 2,445 by 1,630 um to 2,575 by
-1,715 um.
+hold cells. The plan expected 0.65 to 0.85 mm2 of cells, which would have given
+a core of (0.65 + 1.182) / 0.46 = 3.98 mm2 to (0.85 + 1.182) / 0.46 =
+4.42 mm2. The pipelined one-lane trial netlist holds about 1.27 mm2 of cells
+after scan replacement, so the core is (1.27 + 1.182) / 0.46 = 5.34 mm2, or
+2,829 by 1,886 um at 1.5:1 with the long side east-west (flow settings,
+floorplan section).
 
 Every macro has its pins on one long edge. The macros therefore stand in rows
 against the north and south core edges with their pins facing the central band,
@@ -517,13 +519,13 @@ east edge   turned, pins face west      symbol banks 0 to 3, soft-output channel
 west edge   turned, pins face east      phase table                                     191 by 417
 ==========  ==========================  ==============================================  ===============
 
-Each row holds 2,204 um of macros. The width left over, 241 to 371 um, forms a
-channel between the receive banks at the west end and the residual banks at the
-east end. The north channel carries the 83 APB pins and must be at least 100 um
-wide, which gives one pin every 1.2 um on the vertical layers. The south channel
-carries the 34 scan pins. The band between the rows is 1,190 to 1,275 um tall,
-and 1,110 to 1,195 um after the two pin channels. The symbol column fits in it
-with 163 to 248 um left for the soft-output channel, which carries 51 pins. The
+Each row holds 2,204 um of macros. The width left over, about 600 um in the
+2,829 um core, forms a channel between the receive banks at the west end and
+the residual banks at the east end. The north channel carries the 83 APB pins
+and must be at least 100 um wide. The south channel carries the 34 scan pins.
+The band between the rows is 1,886 - 2 x 220 = 1,446 um tall, and 1,366 um
+after the two pin channels. The symbol column (4 x 237 = 947 um) fits in it
+with 419 um left for the soft-output channel, which carries 51 pins. The
 receive banks sit next to the sample input, and the residual banks above and
 below the lanes and crossbars. In the band, the loader, tap table and
 coefficient generator are placed west, the crossbars and lanes under the
@@ -546,8 +548,10 @@ vertical TopMetal1 stripes, which are the block's supply pins. The Metal5
 stripes cross the vertical Metal4 supply bars of the macros in the rows and
 connect to them. The turned symbol banks and phase table have their Metal4
 bars running east-west, parallel to the Metal5 stripes, so no via can join
-them. Each of these five macros gets its own TopMetal1 straps with stacked vias
-down to its bars. Signals use Metal1 to Metal5, and TopMetal2 is left to the
+them. These five macros hang on the core's TopMetal1 straps instead, with
+stacked vias from each strap that crosses a macro down to its bars; at least
+three straps cross each of them. Straps of their own would form islands that
+reach no supply pin. Signals use Metal1 to Metal5, and TopMetal2 is left to the
 chip.
 
 Static IR drop must stay within 3% of the supply on each rail (36 mV at 1.2 V),
