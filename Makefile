@@ -24,7 +24,7 @@ ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
-	CHECK_DB=$(GLOBAL_PLACED_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan
 
 # Rebuild every level to GDS and sign it off
 signoff: final four-state check-floorplan
