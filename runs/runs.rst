@@ -16,6 +16,7 @@ Date        RTL         Change                                             Stage
 2026-12-22  40f8ded     one lane, core re-derived                          placed            -9.75     -16,307   -0.24      0         n/a  5.02 mm2, 47.5%
 2026-12-22  on e428b1b  Booth multipliers, CI flow; supply check failed    global placement  not read  not read  not read   not read  n/a  5.02 mm2
 2026-12-22  ff431e7     pipelined RTL, supply grid fixed, core re-derived  placed            -3.41     -251.9    -0.23      0         n/a  5.34 mm2, 47.4%
+2026-12-22  ff431e7     setup repair after detailed placement              placed            +0.04     0         -0.23      0         n/a  5.34 mm2, 47.4%
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -27,6 +28,7 @@ The runs that decided something have a record of their own:
 * One-lane trial placement (``2026-12-22-one-lane-placement.rst``)
 * Supply check (``2026-12-22-supply-check.rst``)
 * Pipelined placement (``2026-12-22-pipelined-placement.rst``)
+* Placement with setup repair (``2026-12-22-placement-repair.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

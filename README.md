@@ -10,21 +10,21 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Placed trial netlist](runs/iapetus_dfe_placed.png)
 
-Figures below come from commit @FIGCOMMIT@ (RTL commit ff431e7) unless a row
-says otherwise. The design is **not signed off**: it has reached a placed trial
+Figures below come from RTL commit ff431e7 placed with flow commit 4b89976
+(run record `runs/2026-12-22-placement-repair.rst`) unless a row says otherwise. The design is **not signed off**: it has reached a placed trial
 netlist; clock tree, routing, GDS and the full sign-off run are open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (placed, scan and clock gates in, 5% OCV, 260 ps) | 8.696 ns, WNS >= -0.43 ns at placement | @WNS@ | runs/runs.rst, placed trial @PLACEDRUN@ |
-| Hold at the fast corner | >= 0 after repair | @HOLD@ before hold repair | same |
+| Core clock, slow corner (placed, scan and clock gates in, 5% OCV, 260 ps) | 8.696 ns, WNS >= -0.43 ns at placement | +0.04 ns, TNS 0 | placement with setup repair |
+| Hold at the fast corner | >= 0 after repair | -0.23 ns (fast), -0.58 ns (slow), before hold repair | same |
 | 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep) | bench workload run |
 | Lanes | 1 to 2 | 1 (see below) | trial synthesis |
-| Synthesized cells | about 33,000; ceiling 66,000 | @CELLS@ | placed trial |
-| Core, utilization at placement | 46% start, 1.5:1 | @CORE@ | placed trial |
-| Routing overflow (global route estimate) | 0 | @OVERFLOW@ | placed trial |
+| Synthesized cells | about 33,000; ceiling 66,000 | 125,533 from Yosys; 60,020 logic cells without ABC buffers; 11,347 flip-flops; 82,237 placed instances | same |
+| Core, utilization at placement | 46% start, 1.5:1 | 2,829 x 1,886 um (5.34 mm2), 47.4% after placement | same |
+| Routing overflow (global route estimate) | 0 | 0 (5.94 m of wire) | same |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass (12 of 12 runs), coverage pass, mutants pass | signoff --only bench,mutants,coverage |
 | Static IR drop | 3% per rail | not measured yet | |
 | DRC, LVS, antennas, power | clean | not run yet | |
@@ -40,7 +40,10 @@ and an 8-tap frame gets one sweep and ends in 15,547 cycles. With 11 or 12
 taps and a small guard, one sweep overruns the 205 us frame period: the sample
 port then holds off the front end and `STATUS.OVERRUN` is set. `LANES = 2`
 still elaborates, lints and passes the bench when the default is changed in a
-scratch copy.
+scratch copy. Pipelining for the period then raised the one-lane netlist to
+60,020 logic cells (the flow's synthesis, ABC buffers aside) and 11,347
+flip-flops, about 1.8 times the planned size and within the sign-off ceiling;
+the core was sized from that netlist for 46%.
 
 ## Status
 
@@ -51,11 +54,14 @@ Closed:
 - Full RTL at size, pipelined for 8.696 ns; the top-level testbench passes all
   12 runs; coverage and mutants pass in sign-off.
 - Constraints by mode, flow through placement with a designed floorplan, pins,
-  power grid and scan chains.
+  power grid (supply check passes) and 16 scan chains stitched by placement.
+- Placed trial netlist at full size meets the timing bar at the slow corner
+  (WNS +0.04 ns against -0.43 ns), with no global-route overflow.
+- Four-state reset check on the synthesized netlist (`make four-state`).
 
 Open (each stands in `signoff/pending` once the whole sign-off run has been
 made):
-- Placed timing at the slow corner: @TIMINGSTATUS@
+- Hold repair, which waits for the clock tree; the shift mode's slack is not yet read.
 - Clock tree with the early macro tap, routing, GDS, hand-off views.
 - Whole sign-off run in both modes; power and IR drop; DRC and LVS.
 - Scan shift simulation through every chain.
