@@ -336,7 +336,10 @@ The row overhead runs from a row's last combine read to the next row's first
 combine read. It holds the MAC drain, scaling, slicing and enough of the
 cancel's lead that every ``x_new - x_old`` is ready when the cancel needs it,
 and it must not exceed 12 cycles. A row then takes at most ``17P + 12`` cycles
-with two lanes and ``33P + 12`` with one. A frame costs the 512-cycle copy plus
+with two lanes and ``33P + 12`` with one, counted from the previous row's last
+combine read to its own last combine read, which is how the sequencer's
+assertion measures it. Rows held by output back-pressure, or by the hazard
+check after the wrap to a new sweep, are not bound by it. A frame costs the 512-cycle copy plus
 its sweeps. The frame period is 205 us, which is 23,575 cycles, and an 8-tap
 frame must leave its last soft symbol within 19,999 cycles (173.9 us) of its
 last sample.
@@ -351,6 +354,7 @@ two sweeps, 9 taps, two lanes                  512 + 2 * 64 * 165               
 one sweep, 12 taps, two lanes                  512 + 64 * 216                   14,336
 two sweeps, 4 taps, one lane                   512 + 2 * 64 * 144               18,944
 two sweeps, 5 taps, one lane                   512 + 2 * 64 * 177               23,168
+one sweep, 8 taps, one lane                    512 + 64 * 276                   18,176
 one sweep, 11 taps, one lane                   512 + 64 * 375                   24,512
 one sweep, 12 taps, one lane                   512 + 64 * 408                   26,624
 =============================================  ===============================  ============
