@@ -4,7 +4,8 @@ Iapetus-DFE design review
 The plan of the detector was reviewed against its requirements before design
 work began, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R12 come from that review. Findings S1 to S6 come from a second
-review of the corrected plan. Every fix is part of the specification. Bench
+review of the corrected plan. S7 was found while the RTL was written, and S8
+by a testbench run. Every fix is part of the specification. Bench
 runs are selected with ``+test=NAME`` on the top-level testbench
 (``tb/iapetus_dfe_tb.sv``).
 
@@ -118,8 +119,8 @@ runs are selected with ``+test=NAME`` on the top-level testbench
        discarded. The frame then waits for a list that never comes, or pairs
        with the next frame's list.
      - An early list is held at the port until a complete frame without a list
-       exists. Lists are discarded only after a core reset, until the first
-       whole frame is accepted.
+       exists. Lists are discarded only after a core reset or a frame dropped
+       for a ``tlast`` error, until the next whole frame is accepted.
      - bench ``pairing`` (list offered inside its frame, two lists offered
        early)
    * - S2
@@ -170,3 +171,22 @@ runs are selected with ``+test=NAME`` on the top-level testbench
      - Such a row writes zero symbols in the first sweep, and its soft output
        is zero.
      - model, bench ``review`` (case ``no_zero_delay`` after other frames)
+   * - S7
+     - medium
+     - A frame ends with an early ``tlast`` and is dropped. Its list still
+       follows, pairs with the next complete frame, and every later frame
+       stays one list behind.
+     - A frame dropped for a ``tlast`` error puts the tap port into the same
+       dropping state as a core reset.
+     - bench ``pairing`` (early and missing ``tlast``, then a good frame
+       checked against the model)
+   * - S8
+     - medium
+     - After a reset, a one-tap list is taken in the cycle in which its frame
+       completes. The list pairs with the frame, but the port still believes
+       that a frame waits for a list and stays open, so the next list is taken
+       before its frame.
+     - Taking a list's last word clears the waiting state even in the cycle of
+       a completion.
+     - bench ``registers`` (frame held while ``CTRL.ENABLE`` is 0, with the
+       port level checked every cycle)
