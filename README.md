@@ -74,7 +74,9 @@ The test command is `make ci` (what `.ci/run` runs): the model's self-test,
 `signoff run signoff/iapetus_dfe.toml --only lock,design,bench,mutants`, the
 flow through global placement with its constraint, macro and supply checks,
 `signoff run --early` on the globally placed database, and the floorplan and
-scan check `scripts/check_floorplan.tcl`.
+scan check `scripts/check_floorplan.tcl` on the detailed placement. On this
+machine (15 cores) it takes about 45 minutes, most of it synthesis and
+placement; the aim of 20 minutes is not met yet.
 
 | Target | What it does |
 |---|---|
