@@ -62,3 +62,20 @@ Not checked in this run: the ``shift`` mode's slack, the clock tree and
 everything after it. The worst remaining paths (``comb_k2``, ``partial_q``,
 ``comb_r_sum``) sit within 0.1 ns of the limit, so the combine read path is the
 first candidate for another register if later stages lose slack.
+
+First clock-tree attempt
+------------------------
+
+A ``make cts`` on this placement was stopped during the repair after the tree.
+The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, so after the tree
+the repair saw their fan-out (every scan enable pin and the macro enables) as
+functional paths at the core period:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 11855 endpoints with setup violations.
+       0* | ... |   -8.837 |  -76.8 | -32823.1 | 11855 | g_lane\[0\].u_lane.g_symbol_bank\[3\].u_bank.u_macro/A_MEN
+
+The next run is to repair setup in ``post_cts.tcl`` with ``scan_en`` and
+``test_mode`` held at 0, as after detailed placement, and to repair hold with
+them free, so that the shift paths still get hold buffers.

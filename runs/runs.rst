@@ -17,6 +17,7 @@ Date        RTL         Change                                             Stage
 2026-12-22  on e428b1b  Booth multipliers, CI flow; supply check failed    global placement  not read  not read  not read   not read  n/a  5.02 mm2
 2026-12-22  ff431e7     pipelined RTL, supply grid fixed, core re-derived  placed            -3.41     -251.9    -0.23      0         n/a  5.34 mm2, 47.4%
 2026-12-22  ff431e7     setup repair after detailed placement              placed            +0.04     0         -0.23      0         n/a  5.34 mm2, 47.4%
+2026-12-22  ff431e7     first clock tree; stopped in the repair            clock tree        -8.84     -32,823   not read   not read  n/a  5.34 mm2
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
