@@ -22,7 +22,7 @@ FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_SDC_FILE
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl \
     $(FLOW_SCRIPTS)/make_tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/post_detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
-FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl
+FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/macro_clock_tap.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/global_route_layers.tcl
 FLOW_FINAL_INPUTS =
 

@@ -4,9 +4,13 @@ include = "signoff/iapetus_dfe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database to judge: -D stage=3_place or 4_cts reads an earlier stage of the same run
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/6_final.gds"
 
 # Memories
@@ -41,3 +45,23 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through dfe_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.bridge_req", "u_regs.bridge_ack"]
+reason = "four-phase bridge handshake: the request into the core and the acknowledge back, two flip-flops each (dfe_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "the APB side samples the released core reset level through dfe_sync, so that a transfer to a core in reset is refused"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.bridge_address", "u_apb_slave.bridge_write", "u_apb_slave.bridge_wdata"]
+reason = "request fields are held from the request's rise until the acknowledge has returned, and the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_rdata"]
+reason = "read data is held while the acknowledge is high, and the APB side samples it only after the synchronized acknowledge"

@@ -1,10 +1,35 @@
 # After the clock tree
 
+# Keep the built tree, so that the repairs below can be tried again from it
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # Read the constraints again, so that port delays count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
-# Repair setup and hold against the propagated clocks
-repair_timing_helper
+# SRAM clock pins on an early tap (design review R9)
+source $::env(FLOW_DIR)/scripts/macro_clock_tap.tcl
+
+# Read the port budgets again against the tree with the early taps
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup in the functional mode. scan_en and test_mode are held at 0 here, as after detailed placement: free,
+# their fan-out to every scan multiplexer, clock gate and SRAM enable shows as 12,000 endpoints at the core
+# period, which belong to the shift mode's 40 ns.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -verbose
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Hold in both modes, with the test inputs free, so that shift paths are repaired too
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 detailed_placement
+optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
