@@ -23,7 +23,8 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/floorpl
     $(FLOW_SCRIPTS)/make_tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl
 FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/post_detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
 FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/macro_clock_tap.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/global_route_layers.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/global_route_layers.tcl \
+    $(FLOW_SCRIPTS)/macro_diodes.tcl $(FLOW_SCRIPTS)/post_global_route.tcl
 FLOW_FINAL_INPUTS =
 
 # Write a stage's input digest, touching the file only when the digest changes

@@ -65,3 +65,14 @@ reason = "request fields are held from the request's rise until the acknowledge 
 scheme = "qualified"
 from = ["u_regs.bridge_rdata"]
 reason = "read data is held while the acknowledge is high, and the APB side samples it only after the synchronized acknowledge"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tap_tdata[11]", "s_axis_tap_tdata[12]", "s_axis_tap_tdata[13]", "s_axis_tap_tdata[14]", "s_axis_tap_tdata[15]"]
+reason = "bits 15 to 11 of a tap word are a zero field that the tap table ignores"
