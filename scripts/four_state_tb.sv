@@ -31,6 +31,10 @@ module four_state_tb;
     logic [15:0] scan_out;
     int          unknown = 0;
 
+    // After layout scan_out is the last flip-flop of a chain, which may have no reset, so it is checked only
+    // where synthesis ties it low.
+    bit          scan_inserted = $test$plusargs("scan_inserted");
+
     always #4.348 clk = ~clk;
     always #10 pclk = ~pclk;
 
@@ -92,7 +96,9 @@ module four_state_tb;
             if (soft_tvalid === 1'b1) check("m_axis_soft_tlast", soft_tlast);
             check("pready", pready);
             if (pready === 1'b1) check("pslverr", pslverr);
-            for (int chain = 0; chain < 16; chain++) check($sformatf("scan_out[%0d]", chain), scan_out[chain]);
+            if (!scan_inserted) begin
+                for (int chain = 0; chain < 16; chain++) check($sformatf("scan_out[%0d]", chain), scan_out[chain]);
+            end
         end
         if (unknown == 0) begin
             $display("four-state: no control output unknown after reset");
