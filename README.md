@@ -70,13 +70,16 @@ made):
 
 ## Running
 
-The test command is `make ci` (what `.ci/run` runs): the model's self-test,
-`signoff run signoff/iapetus_dfe.toml --only lock,design,bench,mutants`, the
-flow through global placement with its constraint, macro and supply checks,
+The test command is `make ci` (what `.ci/run` runs). It runs two parts at
+once, each into its own log under `build/ci/`. The function part runs the
+model's self-test and `signoff run signoff/iapetus_dfe.toml --only
+lock,design,bench,mutants,coverage`. The layout part runs the flow through
+global placement, then side by side its constraint, macro and supply checks,
 `signoff run --early` on the globally placed database, and the floorplan and
-scan check `scripts/check_floorplan.tcl` on the detailed placement. On this
-machine (15 cores) it takes about 45 minutes, most of it synthesis and
-placement; the aim of 20 minutes is not met yet.
+scan check `scripts/check_floorplan.tcl` on a legalized copy of that placement.
+Two runs from a fresh clone with an empty `HOME` took 755 s and 974 s on this
+machine (15 cores, the second under load from other flows), within the aim of
+20 minutes.
 
 | Target | What it does |
 |---|---|
@@ -85,7 +88,9 @@ placement; the aim of 20 minutes is not met yet.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/flow` |
 | `make flow-ci` | flow through global placement and its checks |
 | `make check-floorplan` | placed design against floorplan and scan targets |
-| `make four-state` | Icarus four-state reset check on the synthesized netlist |
+| `make four-state`, `four-state-final` | Icarus four-state reset check on the synthesized and the final netlist |
+| `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) |
+| `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, which must fail |
 | `make signoff` | every stage to GDS, own checks, then the whole sign-off run |
 
 `build/` holds every result and is not committed. Tools: the machine's
