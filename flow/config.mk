@@ -37,13 +37,18 @@ export ABC_AREA = 1
 # Booth multipliers, with the Kogge-Stone carry map kept for the adders: a
 # ripple 36-bit add took 7.7 ns at the slow corner and 6.1 ns with the map.
 export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# State machines keep their RTL encoding, and register arrays one name for each entry. The RTL comparison
+# pairs registers by name, and recoded states and widened arrays had given RTL names to other bits.
+export SYNTH_ARGS = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
 
 # Floorplan
 # The trial netlist holds 60,020 cells once the ABC buffers are gone. With 12,919 tie cells and scan flip-flops
 # it has 1.271 mm2 of cells beside 1.182 mm2 of macros, 2.453 mm2 in all, so 46% asks for a core of 5.333 mm2.
 # At 1.5 to 1 that is 1,885.5 um high, which rounds to 499 rows of 3.78 um (1,886.22 um), and 1.5 times that
 # rounds to 5,894 sites of 0.48 um (2,829.12 um). The core then holds 5.336 mm2 at 46.0%. Hold cells are
-# left out, because the 1,000 delay cells of the budget add at most 0.016 mm2 (0.3 points).
+# left out, because the 1,000 delay cells of the budget add at most 0.016 mm2 (0.3 points). Keeping the state
+# encodings and array names took the netlist to 59,288 cells and 1.261 mm2, which the same core holds at 45.8%.
 export CORE_WIDTH = 2829.12
 export CORE_HEIGHT = 1886.22
 export CORE_MARGIN_X = 10.08

@@ -23,6 +23,9 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# Scan inputs first, each with a delay cell of its own
+source $::env(FLOW_DIR)/scripts/scan_hold.tcl
+
 # Hold in both modes, with the test inputs free, so that shift paths are repaired too
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
