@@ -58,15 +58,29 @@ Closed:
 - Placed trial netlist at full size meets the timing bar at the slow corner
   (WNS +0.04 ns against -0.43 ns), with no global-route overflow.
 - Four-state reset check on the synthesized netlist (`make four-state`).
+- Scan shift simulation through all 16 chains (`make scan-shift`), passed on
+  the placed netlist and seen to fail on a copy with a broken chain.
+- RTL freeze (see below), with coverage in CI.
 
 Open (each stands in `signoff/pending` once the whole sign-off run has been
 made):
 - Hold repair, which waits for the clock tree; the shift mode's slack is not yet read.
 - Clock tree with the early macro tap, routing, GDS, hand-off views.
 - Whole sign-off run in both modes; power and IR drop; DRC and LVS.
-- Scan shift simulation through every chain.
-- RTL freeze is not declared.
 - Four mutants survive (listed in `tb/README.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit ff431e7, the last commit that changed `rtl/`.
+From here on, a change to `rtl/` needs a reason from a report, a review
+finding or a failing test, named in its commit message. Coverage has run in CI
+since the freeze (98.2% of lines, 97.6% of branches in the CI runs that
+measured it). The freeze covers the design's function, not its synthesis:
+the flow's settings may still change, and the RTL comparison in sign-off
+judges each new netlist against the frozen RTL.
+
+`iapetus_dfe` is one flat level with no hardened partition, so there is no
+flat-timing script across levels: sign-off times the whole block at once.
 
 ## Running
 
