@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_ORFS) do-route
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_RESULTS)/5_route.odb
 	@echo "flow: final"
-	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-finish do-gds
 
 .PHONY: synth floorplan place cts route final
 synth: $(FLOW_RESULTS)/1_synth.odb
