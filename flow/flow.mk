@@ -91,13 +91,17 @@ final: $(FLOW_RESULTS)/6_final.odb
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
-# Picture of the placed design for the run records
+# Picture of a stage for the run records
+# make picture draws the placement; PICTURE_STAGE=6_final PICTURE_NAME=routed draws the routed design, whose
+# Metal4 then holds signal wires as well as the SRAM supply bars.
 PICTURE_DIR = $(FLOW_WORK)/picture
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= placed
 .PHONY: picture
-picture: $(FLOW_RESULTS)/3_place.odb
+picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
 	@mkdir -p $(PICTURE_DIR)
-	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(PICTURE_DIR)/3_place.def" | openroad -no_init -no_splash -exit
-	PICTURE_DEF=$(PICTURE_DIR)/3_place.def PICTURE_PNG=$(FLOW_PROJECT)/runs/iapetus_dfe_placed.png \
+	echo "read_db $(FLOW_RESULTS)/$(PICTURE_STAGE).odb; write_def $(PICTURE_DIR)/$(PICTURE_STAGE).def" | openroad -no_init -no_splash -exit
+	PICTURE_DEF=$(PICTURE_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_PROJECT)/runs/iapetus_dfe_$(PICTURE_NAME).png \
 	    klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py
 
 # Continuous integration: through global placement, then the constraint, macro and supply checks
