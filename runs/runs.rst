@@ -5,7 +5,8 @@ Every run of the flow on the full design is listed here, oldest first. Timing
 is read at ``slow_1p08V_125C`` in mode ``func`` (scan and clock gates in, 5%
 derates, 260 ps setup uncertainty) with the parasitics of the stage reached.
 Hold is read at ``fast_1p32V_m40C``, before any hold repair until the clock
-tree is built. Overflow is that of global routing on the stage's database, and
+tree is built; at the clock tree it is the flow's own view after repair, and
+once routed it is sign-off's. Overflow is that of global routing on the stage's database, and
 the DRC count is that of the detailed router, so it reads n/a before routing.
 Area is the core area with its utilization by cells and macros.
 
@@ -18,6 +19,8 @@ Date        RTL         Change                                             Stage
 2026-12-22  ff431e7     pipelined RTL, supply grid fixed, core re-derived  placed            -3.41     -251.9    -0.23      0         n/a  5.34 mm2, 47.4%
 2026-12-22  ff431e7     setup repair after detailed placement              placed            +0.04     0         -0.23      0         n/a  5.34 mm2, 47.4%
 2026-12-22  ff431e7     first clock tree; stopped in the repair            clock tree        -8.84     -32,823   not read   not read  n/a  5.34 mm2
+2026-12-23  ff431e7     SRAM early tap, repairs with test inputs held      clock tree        -0.39     -8.13     +0.02      not read  n/a  5.34 mm2, 50%
+2026-12-23  ff431e7     first route, antenna repair, GDS, whole sign-off   routed            -0.074    -0.65     -0.044     0         0    5.34 mm2, 51%
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -30,7 +33,13 @@ The runs that decided something have a record of their own:
 * Supply check (``2026-12-22-supply-check.rst``)
 * Pipelined placement (``2026-12-22-pipelined-placement.rst``)
 * Placement with setup repair (``2026-12-22-placement-repair.rst``)
+* Clock tree with the early SRAM tap (``2026-12-23-clock-tree.rst``)
+* Register names through synthesis (``2026-12-23-rtl-names.rst``)
+* First routed design and whole sign-off run (``2026-12-23-first-route.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
-blue with their Metal4 supply bars, and the TopMetal1 straps in orange.
+blue with their Metal4 supply bars, and the TopMetal1 straps in orange. The
+routed picture (``iapetus_dfe_routed.png``, from the first route) is drawn with
+``PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
+filler cells and the blue Metal4 holds signal wires as well.

@@ -8,26 +8,35 @@ cancellation sweeps over the residual banks, and streams soft symbols to the
 LDPC decoder. The block holds 13 SRAM macros: four receive banks, four two-port
 residual banks, four symbol banks and the quarter-wave phase table.
 
-![Placed trial netlist](runs/iapetus_dfe_placed.png)
+![Routed design](runs/iapetus_dfe_routed.png)
 
-Figures below come from RTL commit ff431e7 placed with flow commit 4b89976
-(run record `runs/2026-12-22-placement-repair.rst`) unless a row says otherwise. The design is **not signed off**: it has reached a placed trial
-netlist; clock tree, routing, GDS and the full sign-off run are open.
+Figures below come from the first routed design: RTL commit ff431e7 with flow
+commit 13f04fa, and one whole `signoff run signoff/iapetus_dfe.toml` on its
+GDS (run record `runs/2026-12-23-first-route.rst`), unless a row says
+otherwise. The design is **not signed off**. The whole run shows every class
+of miss that is still open, and each stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (placed, scan and clock gates in, 5% OCV, 260 ps) | 8.696 ns, WNS >= -0.43 ns at placement | +0.04 ns, TNS 0 | placement with setup repair |
-| Hold at the fast corner | >= 0 after repair | -0.23 ns (fast), -0.58 ns (slow), before hold repair | same |
+| Core clock, setup at the slow corner, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | -0.074 ns, 20 endpoints, TNS -0.65 ns | first route, sign-off |
+| Setup, shift mode (40 ns), and pclk | WNS >= 0 | met | same |
+| Hold, func and shift | >= 0 at every corner | -0.044 ns fast (70 endpoints), -0.032 ns slow | same |
 | 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep) | bench workload run |
 | Lanes | 1 to 2 | 1 (see below) | trial synthesis |
-| Synthesized cells | about 33,000; ceiling 66,000 | 125,533 from Yosys; 60,020 logic cells without ABC buffers; 11,347 flip-flops; 82,237 placed instances | same |
-| Core, utilization at placement | 46% start, 1.5:1 | 2,829 x 1,886 um (5.34 mm2), 47.4% after placement | same |
-| Routing overflow (global route estimate) | 0 | 0 (5.94 m of wire) | same |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass (12 of 12 runs), coverage pass, mutants pass | signoff --only bench,mutants,coverage |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, antennas, power | clean | not run yet | |
+| Synthesized cells | about 33,000; ceiling 66,000 | 125,533 from Yosys; 60,020 logic cells without ABC buffers; 11,347 flip-flops | flow synthesis of ff431e7 |
+| Core and die | 46% start, 1.5:1 | core 2,829 x 1,886 um (5.34 mm2), die 2,849 x 1,909 um | same |
+| Utilization | 42 to 56% | 47.4% after placement, 51% routed (cells and macros, fill aside) | same |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing | first route |
+| Antennas | 0 | 0 (after two rounds of repair) | first route, sign-off |
+| DRC, LVS | clean | LVS passes (SRAMs as the kit's black boxes); DRC not finished when this was written | same |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 31 slew and 19 capacitance misses, one clock buffer with fanout 16 | same |
+| Power, workload at 115 MHz | | 103.2 mW (typical corner) | same |
+| Static IR drop per rail | 3% | VDD 0.10% (1.14 mV), VSS 0.08% (0.92 mV), fed over the TopMetal1 pins | same |
+| Bench, coverage, mutants | pass; 90% lines and branches | 12 of 12 runs; 98.2% lines, 97.6% branches; mutants pass, four survive | sign-off and CI |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,347 of 11,347 flip-flops; four-state passes on the synthesized and final netlists | `make scan-shift`, `four-state-final` on the first route |
 
 ## Lane count
 
@@ -51,23 +60,36 @@ Closed:
 - Specification, interface, review table and integration notes in `doc/`.
 - Bit-exact reference model with its own self-test (`make model-test`) and
   generated vectors in `tests/cases/`.
-- Full RTL at size, pipelined for 8.696 ns; the top-level testbench passes all
-  12 runs; coverage and mutants pass in sign-off.
-- Constraints by mode, flow through placement with a designed floorplan, pins,
-  power grid (supply check passes) and 16 scan chains stitched by placement.
-- Placed trial netlist at full size meets the timing bar at the slow corner
-  (WNS +0.04 ns against -0.43 ns), with no global-route overflow.
-- Four-state reset check on the synthesized netlist (`make four-state`).
-- Scan shift simulation through all 16 chains (`make scan-shift`), passed on
-  the placed netlist and seen to fail on a copy with a broken chain.
-- RTL freeze (see below), with coverage in CI.
+- Full RTL at size, pipelined for 8.696 ns, frozen (see below); the top-level
+  testbench passes all 12 runs; coverage and mutants pass in sign-off and run
+  in CI.
+- Constraints by mode, designed floorplan, pins, power grid, 16 scan chains
+  stitched by placement, clock tree with the SRAM clocks on an early tap
+  (review finding R9), routing with no overflow and no router violation,
+  antenna repair, GDS.
+- A whole sign-off run in both modes on the routed GDS. Passing: lock, design,
+  size, structure, bench, coverage, mutants, gatesim, crossings, equiv,
+  placement, macros, grid, routing, antenna, parasitics, corners, clocks, sdc,
+  constrained, exceptions, power, ir, lvs.
+- Own checks on the final netlist: scan shift through all 16 chains
+  (`make scan-shift`, seen to fail on a broken chain with `make
+  scan-shift-broken`) and the four-state reset check (`make four-state`,
+  `make four-state-final`).
 
-Open (each stands in `signoff/pending` once the whole sign-off run has been
-made):
-- Hold repair, which waits for the clock tree; the shift mode's slack is not yet read.
-- Clock tree with the early macro tap, routing, GDS, hand-off views.
-- Whole sign-off run in both modes; power and IR drop; DRC and LVS.
+Open, each in `signoff/pending` with its figure:
+- `rtl`: the routed netlist predates the synthesis fix that keeps state and
+  array names (`runs/2026-12-23-rtl-names.rst`). The fixed netlist passed the
+  check on its synthesized and placed databases; its routed run is the next
+  to be signed off.
+- `slack`: setup -0.074 ns (func, slow) and hold -0.044 ns (fast).
+- `electrical`: slew, capacitance, and the `pclk` tree root's fanout of 16.
+- `drc`: the deck had not finished on the first GDS when this was written.
+- `record`: `runs/signoff.csv` waits for a run worth recording.
 - Four mutants survive (listed in `tb/README.rst`).
+- The IR drop is read with the supply fed over all TopMetal1 pins, since the
+  package's bumps are not known; a real feed pattern will read higher.
+- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.35 mm2 placed), so the
+  core is 5.34 mm2 instead of about 4.0 mm2.
 
 ## RTL freeze
 
