@@ -86,6 +86,29 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
+# Repairs on a routed database
+# The repair reads ECO_SOURCE's 6_final.odb and 6_final.spef, which the final stage of another run or variant
+# wrote, and gives the variant ECO_VARIANT its own fill stage, final report and GDS. It depends on no stage of
+# this flow, so that it never starts a rebuild of the database that it repairs. ECO_PARASITICS can name the
+# parasitics folder of a sign-off run on that database, whose SPEF for each corner then replaces 6_final.spef.
+ECO_SOURCE ?= $(FLOW_RESULTS)
+ECO_PARASITICS ?=
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco:
+	@test -f $(ECO_SOURCE)/6_final.odb -a -f $(ECO_SOURCE)/6_final.spef || \
+	    { echo "flow: no 6_final.odb and 6_final.spef in $(ECO_SOURCE)"; exit 1; }
+	@echo "flow: repairs on $(ECO_SOURCE)/6_final.odb"
+	ECO_DB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef ECO_PARASITICS=$(ECO_PARASITICS) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@echo "flow: final report and GDS of the repaired database"
+	$(ECO_ORFS) do-6_report do-gds
+
 # Placed design against the floorplan and scan plan
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
