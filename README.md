@@ -83,6 +83,14 @@ Open, each in `signoff/pending` with its figure:
   to be signed off.
 - `slack`: setup -0.074 ns (func, slow) and hold -0.044 ns (fast).
 - `electrical`: slew, capacitance, and the `pclk` tree root's fanout of 16.
+- A second routed run with the naming fix (flow commit 3dc4392,
+  `runs/2026-12-23-second-route.rst`) passed every check that was run on it
+  except these two: setup -0.138 ns, hold -0.087 ns (slow) and -0.059 ns
+  (fast), and the same classes of electrical miss. Its `rtl`, `drc` and `lvs`
+  results were not in when this was written.
+- The repair stage on the routed database (`make eco`) is written, but its
+  first trial was stopped in antenna repair, so no repaired database has been
+  signed off yet.
 - `drc`: the deck had not finished on the first GDS when this was written.
 - `record`: `runs/signoff.csv` waits for a run worth recording.
 - Four mutants survive (listed in `tb/README.rst`).
