@@ -33,7 +33,7 @@ figure.
 | Antennas | 0 | 0 (after two rounds of repair) | first route, sign-off |
 | DRC, LVS | clean | LVS passes (SRAMs as the kit's black boxes); DRC not finished when this was written | same |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 31 slew and 19 capacitance misses, one clock buffer with fanout 16 | same |
-| Power, workload at 115 MHz | | 103.2 mW (typical corner) | same |
+| Power, workload at 115 MHz | | 103.2 mW (typical corner); 102.9 mW on the second route | same |
 | Static IR drop per rail | 3% | VDD 0.10% (1.14 mV), VSS 0.08% (0.92 mV), fed over the TopMetal1 pins | same |
 | Bench, coverage, mutants | pass; 90% lines and branches | 12 of 12 runs; 98.2% lines, 97.6% branches; mutants pass, four survive | sign-off and CI |
 | Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,347 of 11,347 flip-flops; four-state passes on the synthesized and final netlists | `make scan-shift`, `four-state-final` on the first route |
@@ -77,20 +77,20 @@ Closed:
   `make four-state-final`).
 
 Open, each in `signoff/pending` with its figure:
-- `rtl`: the routed netlist predates the synthesis fix that keeps state and
-  array names (`runs/2026-12-23-rtl-names.rst`). The fixed netlist passed the
-  check on its synthesized and placed databases; its routed run is the next
-  to be signed off.
-- `slack`: setup -0.074 ns (func, slow) and hold -0.044 ns (fast).
+- `slack`: setup -0.074 ns (func, slow) and hold -0.044 ns (fast) on the
+  first route.
 - `electrical`: slew, capacitance, and the `pclk` tree root's fanout of 16.
-- A second routed run with the naming fix (flow commit 3dc4392,
-  `runs/2026-12-23-second-route.rst`) passed every check that was run on it
-  except these two: setup -0.138 ns, hold -0.087 ns (slow) and -0.059 ns
-  (fast), and the same classes of electrical miss. Its `rtl`, `drc` and `lvs`
-  results were not in when this was written.
+- A second routed run, which the committed flow makes (flow commit 3dc4392,
+  `runs/2026-12-23-second-route.rst`), keeps the register names through
+  synthesis and passes `rtl`, which the first route failed on mispaired
+  names (`runs/2026-12-23-rtl-names.rst`). Every other check run on it passed
+  except `slack` (setup -0.138 ns, hold -0.087 ns slow and -0.059 ns fast) and
+  `electrical` (the same classes of miss). The pending rows give its figures.
+  `drc`, `lvs` and the function checks were not run on it.
 - The repair stage on the routed database (`make eco`) is written, but its
-  first trial was stopped in antenna repair, so no repaired database has been
-  signed off yet.
+  first trial was stopped in antenna repair, and its run on the second
+  route's database had not finished when this was written, so no repaired
+  database has been signed off yet.
 - `drc`: the deck had not finished on the first GDS when this was written.
 - `record`: `runs/signoff.csv` waits for a run worth recording.
 - Four mutants survive (listed in `tb/README.rst`).
