@@ -66,6 +66,14 @@ slack                     fail: setup -0.074 ns (func, slow, 20 endpoints, TNS -
                           70 endpoints, most of them scan inputs), the same in shift
 ========================  ===============================================================
 
+The kit's DRC deck, which sign-off runs in parts, was still running when this
+record was written. Of its parts, the wells part found two ``NW.b1`` markers,
+one at the south-west corner of ``g_lane[0].u_lane.g_symbol_bank[2]`` (x 2,646
+to 2,648 um, y 1,134 um) and one at the north-west corner of
+``g_symbol_bank[3]`` (y 1,618 um), both turned a quarter (R270) on the east
+edge. The front-end, back-end and four further parts found nothing. Two parts
+had run for 2 h 20 min without an end.
+
 Diagnosis and next fixes
 ------------------------
 
@@ -82,5 +90,8 @@ Diagnosis and next fixes
   in detailed routing. An ECO with ``repair_design`` on the routed database is
   the next step, with a maximum transition on the SRAM inputs for the typical
   corner, which the flow does not load.
+* The two ``NW.b1`` markers sit where standard-cell wells meet the corners of
+  the turned SRAMs. A placement blockage a few microns wide along those
+  corners, or a wider halo on the turned macros, is the likely fix.
 * The ``pclk`` tree's root drives 16 leaf buffers. The tree builder's cluster
   size binds the leaves only; the root needs splitting in the same ECO.

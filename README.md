@@ -31,7 +31,7 @@ figure.
 | Utilization | 42 to 56% | 47.4% after placement, 51% routed (cells and macros, fill aside) | same |
 | Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing | first route |
 | Antennas | 0 | 0 (after two rounds of repair) | first route, sign-off |
-| DRC, LVS | clean | LVS passes (SRAMs as the kit's black boxes); DRC not finished when this was written | same |
+| DRC, LVS | clean | LVS passes (SRAMs as the kit's black boxes); DRC: 2 `NW.b1` markers so far, two deck parts unfinished | same |
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 31 slew and 19 capacitance misses, one clock buffer with fanout 16 | same |
 | Power, workload at 115 MHz | | 103.2 mW (typical corner); 102.9 mW on the second route | same |
 | Static IR drop per rail | 3% | VDD 0.10% (1.14 mV), VSS 0.08% (0.92 mV), fed over the TopMetal1 pins | same |
@@ -91,7 +91,9 @@ Open, each in `signoff/pending` with its figure:
   first trial was stopped in antenna repair, and its run on the second
   route's database had not finished when this was written, so no repaired
   database has been signed off yet.
-- `drc`: the deck had not finished on the first GDS when this was written.
+- `drc`: on the first GDS, two `NW.b1` markers at the west corners of the
+  turned symbol banks 2 and 3, and two parts of the deck still running after
+  2 h 20 min when this was written.
 - `record`: `runs/signoff.csv` waits for a run worth recording.
 - Four mutants survive (listed in `tb/README.rst`).
 - The IR drop is read with the supply fed over all TopMetal1 pins, since the
