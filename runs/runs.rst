@@ -22,6 +22,7 @@ Date        RTL         Change                                             Stage
 2026-12-23  ff431e7     SRAM early tap, repairs with test inputs held      clock tree        -0.39     -8.13     +0.02      not read  n/a  5.34 mm2, 50%
 2026-12-23  ff431e7     first route, antenna repair, GDS, whole sign-off   routed            -0.074    -0.65     -0.044     0         0    5.34 mm2, 51%
 2026-12-23  ff431e7     names kept, scan hold cells; partial sign-off      routed            -0.138    -0.95     -0.087     0         0    5.34 mm2, 51%
+2026-12-23  ff431e7     repair stage on the second route; partial          repaired          -0.145    -0.39     +0.048     n/a       0    5.34 mm2, 51%
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -38,6 +39,7 @@ The runs that decided something have a record of their own:
 * Register names through synthesis (``2026-12-23-rtl-names.rst``)
 * First routed design and whole sign-off run (``2026-12-23-first-route.rst``)
 * Second routed design, names kept (``2026-12-23-second-route.rst``)
+* Repair stage on the second routed design (``2026-12-23-repair-eco.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

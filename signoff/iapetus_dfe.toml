@@ -4,14 +4,16 @@ include = "signoff/iapetus_dfe.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database to judge: -D stage=3_place or 4_cts reads an earlier stage of the same run
+# The database to judge: -D stage=3_place or 4_cts reads an earlier stage of the same run, and -D variant=eco
+# the repaired database of make eco
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/iapetus_dfe/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/iapetus_dfe/$variant/6_final.gds"
 
 # Memories
 [[macro]]

@@ -87,10 +87,11 @@ Open, each in `signoff/pending` with its figure:
   except `slack` (setup -0.138 ns, hold -0.087 ns slow and -0.059 ns fast) and
   `electrical` (the same classes of miss). The pending rows give its figures.
   `drc`, `lvs` and the function checks were not run on it.
-- The repair stage on the routed database (`make eco`) is written, but its
-  first trial was stopped in antenna repair, and its run on the second
-  route's database had not finished when this was written, so no repaired
-  database has been signed off yet.
+- The repair stage on the routed database (`make eco`) ran on the second
+  route (`runs/2026-12-23-repair-eco.rst`, `signoff run ... -D variant=eco`):
+  hold now meets at every corner in both modes, and slew and fanout meet;
+  setup misses by 0.145 ns on 5 endpoints (TNS -0.39 ns) and capacitance on 4
+  pins. Only the checks that a repair can move were run on it.
 - `drc`: on the first GDS, two `NW.b1` markers at the west corners of the
   turned symbol banks 2 and 3, and two parts of the deck still running after
   2 h 20 min when this was written.
