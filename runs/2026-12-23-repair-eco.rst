@@ -44,6 +44,8 @@ fF against the SRAM's 64 fF). The setup misses are in the lane's multiplier
 (``param_inv`` into ``partial_q``). Both need a second round of the same stage,
 with a margin on setup and the SRAM outputs' own limit in view.
 
-Not run on the repaired database: the function checks, gatesim, rtl, crossings,
-macros, grid, power, ir, drc, lvs, corners, clocks, sdc, constrained and
-exceptions.
+A second sign-off run on the repaired database then passed gatesim, rtl,
+crossings, macros, grid, power (102.9 mW), ir, corners, clocks, sdc,
+constrained and exceptions. Not run on it: drc, whose deck had not finished
+on the first GDS after more than three hours, and the function checks, whose
+RTL and bench are unchanged. lvs was started on its GDS.
