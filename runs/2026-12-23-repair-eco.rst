@@ -48,4 +48,4 @@ A second sign-off run on the repaired database then passed gatesim, rtl,
 crossings, macros, grid, power (102.9 mW), ir, corners, clocks, sdc,
 constrained and exceptions. Not run on it: drc, whose deck had not finished
 on the first GDS after more than three hours, and the function checks, whose
-RTL and bench are unchanged. lvs was started on its GDS.
+RTL and bench are unchanged. lvs passed on its GDS (12 of 12 items, 1,594 s).

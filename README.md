@@ -91,8 +91,8 @@ Open, each in `signoff/pending` with its figure:
   route (`runs/2026-12-23-repair-eco.rst`, `signoff run ... -D variant=eco`):
   hold now meets at every corner in both modes, and slew and fanout meet;
   setup misses by 0.145 ns on 5 endpoints (TNS -0.39 ns) and capacitance on 4
-  pins. Every other check run on it passed, `rtl` and `gatesim` included;
-  `drc` and `lvs` were not run on its GDS.
+  pins. Every other check run on it passed, `rtl`, `gatesim` and `lvs`
+  included; `drc` was not run on its GDS.
 - `drc`: on the first GDS, two `NW.b1` markers at the west corners of the
   turned symbol banks 2 and 3, and two parts of the deck still running after
   2 h 20 min when this was written.
