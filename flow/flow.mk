@@ -86,28 +86,55 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-# Repairs on a routed database
-# The repair reads ECO_SOURCE's 6_final.odb and 6_final.spef, which the final stage of another run or variant
-# wrote, and gives the variant ECO_VARIANT its own fill stage, final report and GDS. It depends on no stage of
-# this flow, so that it never starts a rebuild of the database that it repairs. ECO_PARASITICS can name the
-# parasitics folder of a sign-off run on that database, whose SPEF for each corner then replaces 6_final.spef.
-ECO_SOURCE ?= $(FLOW_RESULTS)
-ECO_PARASITICS ?=
-ECO_VARIANT ?= eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/$(ECO_VARIANT)
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+# Repairs on the routed database
+# Two rounds of eco_repair.tcl follow the final stage, each into a variant of its own with its fill stage, final
+# report and GDS: eco repairs the base variant's database, and eco2 repairs eco's, with the corner keep-outs
+# at the SRAMs (eco_well_keepout.tcl) as its own edit. Each round reads its source's 6_final.spef for every
+# corner, with the capacitance scaled as sign-off's corners take it (max RC at slow, min RC at fast;
+# repair.mk).
+ECO_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl
+ECO2_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_well_keepout.tcl
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco
+ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco2
+ECO_PARASITICS_DIR = $(FLOW_WORK)/eco_parasitics
+include $(FLOW_DIR)/repair.mk
 
-.PHONY: eco
-eco:
-	@test -f $(ECO_SOURCE)/6_final.odb -a -f $(ECO_SOURCE)/6_final.spef || \
-	    { echo "flow: no 6_final.odb and 6_final.spef in $(ECO_SOURCE)"; exit 1; }
-	@echo "flow: repairs on $(ECO_SOURCE)/6_final.odb"
-	ECO_DB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef ECO_PARASITICS=$(ECO_PARASITICS) \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	@echo "flow: final report and GDS of the repaired database"
-	$(ECO_ORFS) do-6_report do-gds
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha FORCE
+	$(call flow_digest,eco,Repair,$(ECO_INPUTS),final)
+$(FLOW_STAMPS)/eco2.sha: $(FLOW_STAMPS)/eco.sha FORCE
+	$(call flow_digest,eco2,Repair,$(ECO2_INPUTS),eco)
+
+# One round: $(1) source results, $(2) variant, $(3) edits
+define eco_round
+	@echo "flow: repair round $(2) on $(1)/6_final.odb"
+	@rm -rf $(ECO_PARASITICS_DIR)/$(2) && mkdir -p $(ECO_PARASITICS_DIR)/$(2)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(ECO_SLOW_C_SCALE) PF/' $(1)/6_final.spef > $(ECO_PARASITICS_DIR)/$(2)/slow_$(2).spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(ECO_FAST_C_SCALE) PF/' $(1)/6_final.spef > $(ECO_PARASITICS_DIR)/$(2)/fast_$(2).spef
+	cp $(1)/6_final.spef $(ECO_PARASITICS_DIR)/$(2)/typ_$(2).spef
+	@grep -q '^\*C_UNIT $(ECO_SLOW_C_SCALE) PF$$' $(ECO_PARASITICS_DIR)/$(2)/slow_$(2).spef && \
+	    grep -q '^\*C_UNIT $(ECO_FAST_C_SCALE) PF$$' $(ECO_PARASITICS_DIR)/$(2)/fast_$(2).spef || \
+	    { echo "flow: 6_final.spef has no '*C_UNIT 1 PF' line to scale"; exit 1; }
+	ECO_DB=$(1)/6_final.odb ECO_SPEF=$(1)/6_final.spef ECO_PARASITICS=$(ECO_PARASITICS_DIR)/$(2) ECO_EDITS="$(3)" \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(2) NUM_CORES=$(NUM_CORES) \
+	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/$(2)/6_1_fill.sdc $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/$(2)/6_final.sdc
+	@echo "flow: final report and GDS of $(2)"
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(2) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+endef
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/6_final.odb
+	$(call eco_round,$(FLOW_RESULTS),eco,)
+$(ECO2_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco2.sha $(ECO_RESULTS)/6_final.odb
+	$(call eco_round,$(ECO_RESULTS),eco2,$(FLOW_SCRIPTS)/eco_well_keepout.tcl)
+
+.PHONY: eco eco2
+eco: $(ECO_RESULTS)/6_final.odb
+eco2: $(ECO2_RESULTS)/6_final.odb
+
+# The database that sign-off and the own checks read: the last repair round's
+FINAL_RESULTS = $(ECO2_RESULTS)
 
 # Placed design against the floorplan and scan plan
 .PHONY: check-floorplan

@@ -28,11 +28,11 @@ four-state: $(FOUR_STATE_NETLIST)
 # Simulate the final netlist the same way, with the scan chains in
 .PHONY: four-state-final
 four-state-final:
-	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=build/flow/results/ihp-sg13g2/iapetus_dfe/base/6_final.v \
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL_RESULTS)/6_final.v \
 		FOUR_STATE_BUILD=build/four_state_final FOUR_STATE_ARGS=+scan_inserted
 
 SCAN_SHIFT_BUILD := build/scan_shift
-SCAN_SHIFT_NETLIST ?= build/flow/results/ihp-sg13g2/iapetus_dfe/base/6_final.v
+SCAN_SHIFT_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_SHIFT_WORK ?= $(SCAN_SHIFT_BUILD)/netlist
 SCAN_SHIFT_BREAK ?= swap
 SCAN_SHIFT_TIMEOUT ?= 600

@@ -207,6 +207,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Own edits of the round, with the unchanged cells locked
+# ECO_EDITS names scripts that the round sources here; a cell that one of them frees is moved by the legalization.
+if {[env_var_exists_and_non_empty ECO_EDITS]} {
+    foreach script $::env(ECO_EDITS) {
+        eco_progress "sourcing $script"
+        source $script
+    }
+}
 eco_progress "legalizing with [llength $locked] cells locked"
 detailed_placement
 foreach inst $locked {
