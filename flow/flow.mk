@@ -88,12 +88,14 @@ final: $(FLOW_RESULTS)/6_final.odb
 
 # Repairs on the routed database
 # Two rounds of eco_repair.tcl follow the final stage, each into a variant of its own with its fill stage, final
-# report and GDS: eco repairs the base variant's database, and eco2 repairs eco's, with the corner keep-outs
-# at the SRAMs (eco_well_keepout.tcl) as its own edit. Each round reads its source's 6_final.spef for every
+# report and GDS: eco repairs the base variant's database, and eco2 repairs eco's, with two edits of its own:
+# the well keep-outs at the SRAM corners (eco_well_keepout.tcl) and the capacitance misses that repair_design
+# leaves (eco_cap_edits.tcl). Each round reads its source's 6_final.spef for every
 # corner, with the capacitance scaled as sign-off's corners take it (max RC at slow, min RC at fast;
 # repair.mk).
 ECO_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl
-ECO2_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(FLOW_SCRIPTS)/eco_well_keepout.tcl
+ECO2_EDITS = $(FLOW_SCRIPTS)/eco_well_keepout.tcl $(FLOW_SCRIPTS)/eco_cap_edits.tcl
+ECO2_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO2_EDITS)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco
 ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco2
 ECO_PARASITICS_DIR = $(FLOW_WORK)/eco_parasitics
@@ -127,7 +129,7 @@ endef
 $(ECO_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/6_final.odb
 	$(call eco_round,$(FLOW_RESULTS),eco,)
 $(ECO2_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco2.sha $(ECO_RESULTS)/6_final.odb
-	$(call eco_round,$(ECO_RESULTS),eco2,$(FLOW_SCRIPTS)/eco_well_keepout.tcl)
+	$(call eco_round,$(ECO_RESULTS),eco2,$(ECO2_EDITS))
 
 .PHONY: eco eco2
 eco: $(ECO_RESULTS)/6_final.odb
