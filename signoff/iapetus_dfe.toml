@@ -15,6 +15,11 @@ synth = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/iapetus_dfe/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/iapetus_dfe/$variant/6_final.gds"
 
+# Decks: the kit's main rules. Its extra rules are left out, as a release of over 10,000 cells leaves them out;
+# on the first routed GDS two of their six parts had not finished after 2 h 20 min (runs/2026-12-23-first-route.rst).
+[decks]
+extra_rules = false
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
