@@ -76,7 +76,7 @@ ci-check-floorplan: $(CI_LEGALIZED_ODB)
 # Rebuild every level to GDS and sign it off
 # Every own check runs even when an earlier one fails, and the command runs last.
 SIGNOFF_OWN_CHECKS := four-state four-state-final check-floorplan scan-shift
-signoff: eco2
+signoff: eco3
 	@failed=; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    echo "signoff: $$check"; \

@@ -87,17 +87,21 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 # Repairs on the routed database
-# Two rounds of eco_repair.tcl follow the final stage, each into a variant of its own with its fill stage, final
-# report and GDS: eco repairs the base variant's database, and eco2 repairs eco's, with two edits of its own:
-# the well keep-outs at the SRAM corners (eco_well_keepout.tcl) and the capacitance misses that repair_design
-# leaves (eco_cap_edits.tcl). Each round reads its source's 6_final.spef for every
-# corner, with the capacitance scaled as sign-off's corners take it (max RC at slow, min RC at fast;
-# repair.mk).
+# Three rounds of eco_repair.tcl follow the final stage, each into a variant of its own with its fill stage,
+# final report and GDS. eco repairs the base variant's database. eco2 repairs eco's, with two edits of its own:
+# well keep-outs at the SRAM corners (eco_well_keepout.tcl) and the capacitance misses that repair_design
+# leaves (eco_cap_edits.tcl). eco3 repairs eco2's with the capacitance edits alone, because a buffer that
+# repair_design adds is judged with no wire and may come out over its limit again. Each round reads its
+# source's 6_final.spef for every corner, with the capacitance scaled as sign-off's corners take it (max RC
+# at slow, min RC at fast; repair.mk).
 ECO_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl
 ECO2_EDITS = $(FLOW_SCRIPTS)/eco_well_keepout.tcl $(FLOW_SCRIPTS)/eco_cap_edits.tcl
 ECO2_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO2_EDITS)
+ECO3_EDITS = $(FLOW_SCRIPTS)/eco_cap_edits.tcl
+ECO3_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO3_EDITS)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco
 ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco2
+ECO3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco3
 ECO_PARASITICS_DIR = $(FLOW_WORK)/eco_parasitics
 include $(FLOW_DIR)/repair.mk
 
@@ -105,8 +109,10 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha FORCE
 	$(call flow_digest,eco,Repair,$(ECO_INPUTS),final)
 $(FLOW_STAMPS)/eco2.sha: $(FLOW_STAMPS)/eco.sha FORCE
 	$(call flow_digest,eco2,Repair,$(ECO2_INPUTS),eco)
+$(FLOW_STAMPS)/eco3.sha: $(FLOW_STAMPS)/eco2.sha FORCE
+	$(call flow_digest,eco3,Repair,$(ECO3_INPUTS),eco2)
 
-# One round: $(1) source results, $(2) variant, $(3) edits
+# One round: $(1) source results, $(2) variant, $(3) edits, $(4) 0 to skip repair_design
 define eco_round
 	@echo "flow: repair round $(2) on $(1)/6_final.odb"
 	@rm -rf $(ECO_PARASITICS_DIR)/$(2) && mkdir -p $(ECO_PARASITICS_DIR)/$(2)
@@ -116,7 +122,7 @@ define eco_round
 	@grep -q '^\*C_UNIT $(ECO_SLOW_C_SCALE) PF$$' $(ECO_PARASITICS_DIR)/$(2)/slow_$(2).spef && \
 	    grep -q '^\*C_UNIT $(ECO_FAST_C_SCALE) PF$$' $(ECO_PARASITICS_DIR)/$(2)/fast_$(2).spef || \
 	    { echo "flow: 6_final.spef has no '*C_UNIT 1 PF' line to scale"; exit 1; }
-	ECO_DB=$(1)/6_final.odb ECO_SPEF=$(1)/6_final.spef ECO_PARASITICS=$(ECO_PARASITICS_DIR)/$(2) ECO_EDITS="$(3)" \
+	ECO_DB=$(1)/6_final.odb ECO_SPEF=$(1)/6_final.spef ECO_PARASITICS=$(ECO_PARASITICS_DIR)/$(2) ECO_EDITS="$(3)" ECO_REPAIR_DESIGN=$(4) \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(2) NUM_CORES=$(NUM_CORES) \
 	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
@@ -130,13 +136,16 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/6_final.odb
 	$(call eco_round,$(FLOW_RESULTS),eco,)
 $(ECO2_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco2.sha $(ECO_RESULTS)/6_final.odb
 	$(call eco_round,$(ECO_RESULTS),eco2,$(ECO2_EDITS))
+$(ECO3_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco3.sha $(ECO2_RESULTS)/6_final.odb
+	$(call eco_round,$(ECO2_RESULTS),eco3,$(ECO3_EDITS),0)
 
-.PHONY: eco eco2
+.PHONY: eco eco2 eco3
 eco: $(ECO_RESULTS)/6_final.odb
 eco2: $(ECO2_RESULTS)/6_final.odb
+eco3: $(ECO3_RESULTS)/6_final.odb
 
 # The database that sign-off and the own checks read: the last repair round's
-FINAL_RESULTS = $(ECO2_RESULTS)
+FINAL_RESULTS = $(ECO3_RESULTS)
 
 # Placed design against the floorplan and scan plan
 .PHONY: check-floorplan
@@ -144,15 +153,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
 # Picture of a stage for the run records
-# make picture draws the placement; PICTURE_STAGE=6_final PICTURE_NAME=routed draws the routed design, whose
-# Metal4 then holds signal wires as well as the SRAM supply bars.
+# make picture draws the placement; PICTURE_RESULTS=$(FINAL_RESULTS) PICTURE_STAGE=6_final PICTURE_NAME=routed
+# draws the repaired routed design, whose Metal4 then holds signal wires as well as the SRAM supply bars.
 PICTURE_DIR = $(FLOW_WORK)/picture
+PICTURE_RESULTS ?= $(FLOW_RESULTS)
 PICTURE_STAGE ?= 3_place
 PICTURE_NAME ?= placed
 .PHONY: picture
-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).odb
+picture:
+	@test -f $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb || { echo "flow: no $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb"; exit 1; }
 	@mkdir -p $(PICTURE_DIR)
-	echo "read_db $(FLOW_RESULTS)/$(PICTURE_STAGE).odb; write_def $(PICTURE_DIR)/$(PICTURE_STAGE).def" | openroad -no_init -no_splash -exit
+	echo "read_db $(PICTURE_RESULTS)/$(PICTURE_STAGE).odb; write_def $(PICTURE_DIR)/$(PICTURE_STAGE).def" | openroad -no_init -no_splash -exit
 	PICTURE_DEF=$(PICTURE_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_PROJECT)/runs/iapetus_dfe_$(PICTURE_NAME).png \
 	    klayout -zz -r $(FLOW_SCRIPTS)/layout_picture.py
 

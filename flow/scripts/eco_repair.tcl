@@ -178,8 +178,12 @@ source $::env(FLOW_SDC_FILE)
 
 # Repair slew, capacitance and fanout
 # The margins cover the change in parasitics between the resizer's estimates and the final extraction.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-eco_report "after repair_design"
+# ECO_REPAIR_DESIGN=0 leaves capacitance to the round's edits. The resizer judges a net that it adds by wire
+# load, with no wire, and one buffer that it put on a 1.2 mm net came out 15% over its limit once routed.
+if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    eco_report "after repair_design"
+}
 
 # Repair setup in the functional mode
 # scan_en and test_mode are held low, since their fan-out belongs to the shift mode's 40 ns.
