@@ -11,14 +11,47 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s|[^()\\])*?)\s*\)")
 INSTANCE = re.compile(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", re.S)
 DECLARATION = re.compile(r"(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(.+)", re.S)
 ASSIGN = re.compile(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)")
+SHELL = re.compile(r"^module\s+(\w+)\b.*?^endmodule\b", re.S | re.M)
+UNKNOWN = re.compile(r"\d*'[bBhHoOdD][xXzZ?]+")
+
+
+def plain(name):
+    return name.lstrip("\\")
+
+
+# Find the memory enables of every SRAM shell
+# Only MEN and BIST_MEN are checked, because WEN and REN act only while a memory enable is high.
+def read_shells(path):
+    with open(path) as handle:
+        text = handle.read()
+    shells = {}
+    for shell in SHELL.finditer(text):
+        inputs = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", shell[0], re.M))
+        ports = {}
+        for letter in sorted(name[0] for name in inputs if re.fullmatch(r"[A-Z]_MEN", name)):
+            ports[letter] = {
+                "clock": f"{letter}_CLK",
+                "enable": f"{letter}_MEN",
+                "bist_clock": f"{letter}_BIST_CLK" if f"{letter}_BIST_CLK" in inputs else None,
+                "bist_enable": f"{letter}_BIST_MEN" if f"{letter}_BIST_MEN" in inputs else None,
+            }
+            if ports[letter]["clock"] not in inputs:
+                sys.exit(f"scan-shift: {shell[1]} has {letter}_MEN but no {letter}_CLK")
+        if ports:
+            shells[shell[1]] = ports
+    if not shells:
+        sys.exit(f"scan-shift: no SRAM shell with a memory enable in {path}")
+    return shells
 
 
 class Netlist:
-    def __init__(self, path, top):
+    def __init__(self, path, top, shells=None):
         with open(path) as handle:
             self.text = handle.read()
+        self.shells = shells or {}
         self.widths = {}
         self.flops = {}
+        self.memories = {}
         self.q_net = {}
         self.loads = {}
         self.statements = {}
@@ -42,7 +75,7 @@ class Netlist:
     def load(self, net, entry):
         self.loads.setdefault(net, []).append(entry)
 
-    # Keep ports, scan flops and the repeaters that a chain link can pass through
+    # Keep ports, scan flops, SRAM macros and the repeaters that a chain link can pass through
     # Any statement that cannot be read stops the run, so that a chain is never lost to the parser.
     def read(self, statement, start, stop):
         if not statement or statement.startswith(("wire", "inout", "tri", "supply")):
@@ -71,6 +104,9 @@ class Netlist:
                 self.q_net[name] = pins["Q"]
             if pins.get("SCD"):
                 self.load(pins["SCD"], ("flop", name, False))
+        elif cell in self.shells:
+            self.memories[name] = (cell, pins)
+            self.statements[name] = (start, stop)
         elif REPEATER.fullmatch(cell) and pins.get("A"):
             output = pins.get("X") or pins.get("Y")
             if output:
@@ -124,7 +160,8 @@ class Netlist:
 
 
 def trace(arguments):
-    netlist = Netlist(arguments.netlist, arguments.top)
+    shells = read_shells(arguments.memories)
+    netlist = Netlist(arguments.netlist, arguments.top, shells)
     chains = netlist.widths.get("scan_in", 0)
     if chains == 0 or netlist.widths.get("scan_out") != chains:
         sys.exit("scan-shift: scan_in and scan_out are missing or differ in width")
@@ -146,44 +183,105 @@ def trace(arguments):
             print(f"scan-shift: netlist chain {index} has {len(members)} flip-flops, {members[0]} to {members[-1]}")
             lines.append(f"{index} {len(members)} {int(inverted)}")
     print(f"scan-shift: {len(netlist.flops) - len(taken)} scan flip-flops on no traced chain")
+
+    # List the SRAM ports whose enables the simulation watches
+    # The simulation is two-state and reads a z constant as 0, so an enable that is left open or
+    # tied to x or z is rejected here.
+    ports = 0
+    enables = 0
+    open_enables = []
+    for name, (cell, pins) in netlist.memories.items():
+        letters = netlist.shells[cell]
+        ports += len(letters)
+        print(f"scan-shift: netlist memory {plain(name)} ({cell}), port {' and '.join(letters)}")
+        for port in letters.values():
+            for pin in filter(None, (port["enable"], port["bist_enable"])):
+                enables += 1
+                if not pins.get(pin) or UNKNOWN.fullmatch(pins[pin]):
+                    open_enables.append(f"{plain(name)} {pin} ({pins.get(pin) or 'open'})")
+    print(f"scan-shift: {len(netlist.memories)} SRAM macros with {ports} ports")
+    for enable in open_enables:
+        print(f"scan-shift: memory enable {enable} is not driven to 0 or 1")
+    if open_enables:
+        sys.exit(f"scan-shift: {len(open_enables)} of {enables} memory enables open or unknown")
+    lines[0] += f" {len(netlist.memories)} {ports}"
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
 def corrupt(arguments):
-    netlist = Netlist(arguments.netlist, arguments.top)
-    first, _, fault = netlist.chain(arguments.chain, set())
-    second, _, other_fault = netlist.chain(arguments.other, set())
-    if fault or other_fault or len(first) < 4 or len(second) < 4:
-        sys.exit("scan-shift: the chains to break are not intact")
+    shells = read_shells(arguments.memories) if arguments.memories else None
+    netlist = Netlist(arguments.netlist, arguments.top, shells)
 
-    # Choose the links to cut or swap
-    victim = first[len(first) // 3]
-    partner = second[len(second) // 2]
-    if arguments.mode == "cut":
-        edits = {victim: "1'b0"}
+    # Choose the connections to change
+    if arguments.mode == "enable":
+        if not netlist.memories:
+            sys.exit("scan-shift: no SRAM macro to break")
+        macro, (cell, pins) = next(iter(netlist.memories.items()))
+        enable = next(iter(netlist.shells[cell].values()))["enable"]
+        edits = {macro: (enable, pins.get(enable), "1'b1")}
+        if arguments.macro_file:
+            with open(arguments.macro_file, "w") as handle:
+                handle.write(plain(macro) + "\n")
     else:
-        edits = {victim: netlist.flops[partner]["SCD"], partner: netlist.flops[victim]["SCD"]}
+        first, _, fault = netlist.chain(arguments.chain, set())
+        second, _, other_fault = netlist.chain(arguments.other, set())
+        if fault or other_fault or len(first) < 4 or len(second) < 4:
+            sys.exit("scan-shift: the chains to break are not intact")
+        victim = first[len(first) // 3]
+        partner = second[len(second) // 2]
+        victim_input = netlist.flops[victim]["SCD"]
+        partner_input = netlist.flops[partner]["SCD"]
+        if arguments.mode == "cut":
+            edits = {victim: ("SCD", victim_input, "1'b0")}
+        else:
+            edits = {victim: ("SCD", victim_input, partner_input), partner: ("SCD", partner_input, victim_input)}
 
-    # Rewrite each chosen SCD connection in a copy
+    # Rewrite each chosen connection in a copy
     text = netlist.text
     pieces = []
     position = 0
-    for name in sorted(edits, key=lambda flop: netlist.statements[flop][0]):
+    for name in sorted(edits, key=lambda instance: netlist.statements[instance][0]):
+        pin, old, new = edits[name]
         start, stop = netlist.statements[name]
         statement = text[start:stop]
-        old = netlist.flops[name]["SCD"]
-        pattern = r"\.SCD\s*\(\s*" + re.escape(old) + r"\s*\)"
-        changed = re.sub(pattern, lambda _: f".SCD({edits[name]} )", statement, count=1)
+        pattern = r"\." + pin + r"\s*\(\s*" + re.escape(old or "") + r"\s*\)"
+        changed = re.sub(pattern, lambda _: f".{pin}({new} )", statement, count=1)
         if changed == statement:
-            sys.exit(f"scan-shift: cannot rewrite SCD of {name}")
+            sys.exit(f"scan-shift: cannot rewrite {pin} of {name}")
         pieces += [text[position:start], changed]
         position = stop
-        print(f"scan-shift: {name} SCD {old} -> {edits[name]}")
+        print(f"scan-shift: {plain(name)} {pin} {old} -> {new}")
     pieces.append(text[position:])
     with open(arguments.output, "w") as handle:
         handle.write("".join(pieces))
     print(f"scan-shift: broken copy ({arguments.mode}) in {arguments.output}")
+
+
+def monitor(arguments):
+    shells = read_shells(arguments.shells)
+    with open(arguments.shells) as handle:
+        text = handle.read()
+
+    # Place one enable monitor per port in every SRAM shell
+    def add_monitors(shell):
+        lines = []
+        for letter, port in shells.get(shell[1], {}).items():
+            connections = {
+                "clock": port["clock"],
+                "bist_clock": port["bist_clock"] or "1'b0",
+                "enable": port["enable"],
+                "bist_enable": port["bist_enable"] or "1'b0",
+            }
+            pins = ", ".join(f".{pin}({net})" for pin, net in connections.items())
+            lines.append(f"  scan_shift_memory_port #(.PORT(\"{letter}\")) monitor_{letter.lower()} ({pins});\n")
+        body = shell[0]
+        end = body.rindex("endmodule")
+        return body[:end] + "".join(lines) + body[end:]
+
+    with open(arguments.output, "w") as handle:
+        handle.write(SHELL.sub(add_monitors, text))
+    print(f"scan-shift: {len(shells)} SRAM shells with enable monitors in {arguments.output}")
 
 
 parser = argparse.ArgumentParser()
@@ -192,13 +290,22 @@ commands = parser.add_subparsers(dest="command", required=True)
 trace_command = commands.add_parser("trace")
 trace_command.add_argument("netlist")
 trace_command.add_argument("output")
+trace_command.add_argument("--memories", required=True)
 trace_command.set_defaults(run=trace)
 break_command = commands.add_parser("break")
 break_command.add_argument("netlist")
 break_command.add_argument("output")
-break_command.add_argument("--mode", choices=["swap", "cut"], default="swap")
+break_command.add_argument("--mode", choices=["swap", "cut", "enable"], default="swap")
 break_command.add_argument("--chain", type=int, default=3)
 break_command.add_argument("--other", type=int, default=9)
+break_command.add_argument("--memories")
+break_command.add_argument("--macro-file")
 break_command.set_defaults(run=corrupt)
+monitor_command = commands.add_parser("monitor")
+monitor_command.add_argument("shells")
+monitor_command.add_argument("output")
+monitor_command.set_defaults(run=monitor)
 arguments = parser.parse_args()
+if arguments.command == "break" and arguments.mode == "enable" and not arguments.memories:
+    parser.error("--mode enable needs --memories")
 arguments.run(arguments)

@@ -1,6 +1,78 @@
-// Scan shift through every chain
+// Scan shift through every chain, with the SRAM enables watched
 
 `timescale 1ns/1ps
+
+// Memory enables seen by the shell monitors
+package scan_shift_memories;
+
+    typedef struct {
+        string macro;
+        string port;
+        int    edges;
+        int    enabled;
+        time   first;
+        string value;
+    } port_record;
+
+    port_record ports[$];
+    bit         shifting = 1'b0;
+
+    // Register a monitor under its macro's netlist name
+    // The %m path is cut after the testbench and netlist instance names and before the monitor name,
+    // because only the escaped macro name can hold dots.
+    function automatic int add(string path, string port);
+        port_record record;
+        int first_dot = -1;
+        int second_dot = -1;
+        int last_dot = -1;
+        for (int position = 0; position < path.len(); position++) begin
+            if (path[position] != ".") continue;
+            if (first_dot < 0) first_dot = position;
+            else if (second_dot < 0) second_dot = position;
+            last_dot = position;
+        end
+        record.macro = path.substr(second_dot + 1, last_dot - 1);
+        record.port = port;
+        record.edges = 0;
+        record.enabled = 0;
+        record.first = 0;
+        record.value = "";
+        ports.push_back(record);
+        return ports.size() - 1;
+    endfunction
+
+    // Count one port clock edge and any enable that is not 0
+    function automatic void sample(int index, logic enable, logic bist_enable);
+        if (!shifting) return;
+        ports[index].edges++;
+        if (enable === 1'b0 && bist_enable === 1'b0) return;
+        if (ports[index].enabled == 0) begin
+            ports[index].first = $time;
+            ports[index].value = $sformatf("MEN %b, BIST_MEN %b", enable, bist_enable);
+        end
+        ports[index].enabled++;
+    endfunction
+
+endpackage
+
+// Memory enable monitor inside each SRAM shell
+module scan_shift_memory_port #(
+    parameter string PORT = "A"
+) (
+    input logic clock,
+    input logic bist_clock,
+    input logic enable,
+    input logic bist_enable
+);
+
+    int index;
+
+    initial index = scan_shift_memories::add($sformatf("%m"), PORT);
+
+    always @(posedge clock or posedge bist_clock)
+        scan_shift_memories::sample(index, enable, bist_enable);
+
+endmodule
 
 module scan_shift_tb;
 
@@ -24,6 +96,8 @@ module scan_shift_tb;
     int                expected_inverted[CHAINS];
     int                netlist_chains;
     int                netlist_flops;
+    int                netlist_macros;
+    int                netlist_ports;
     int                cycles;
     logic [CHAINS-1:0] driven[];
     logic [CHAINS-1:0] observed[];
@@ -71,7 +145,8 @@ module scan_shift_tb;
         int inverted;
         file = $fopen(path, "r");
         if (file == 0) $fatal(1, "scan-shift: cannot open %s", path);
-        if ($fscanf(file, "%d %d", netlist_chains, netlist_flops) != 2) $fatal(1, "scan-shift: cannot read the header of %s", path);
+        if ($fscanf(file, "%d %d %d %d", netlist_chains, netlist_flops, netlist_macros, netlist_ports) != 4)
+            $fatal(1, "scan-shift: cannot read the header of %s", path);
         if (netlist_chains != CHAINS) $fatal(1, "scan-shift: netlist has %0d chains, the testbench %0d", netlist_chains, CHAINS);
         for (int chain = 0; chain < CHAINS; chain++) begin
             if ($fscanf(file, "%d %d %d", index, length, inverted) != 3 || index != chain)
@@ -105,11 +180,45 @@ module scan_shift_tb;
         return -1;
     endfunction
 
+    // Judge every memory port by its enables at each of its clock edges
+    task automatic judge_memories(output int macros_checked, output int ports_checked, output int ports_enabled);
+        int unchecked[string];
+        scan_shift_memories::port_record record;
+        macros_checked = 0;
+        ports_checked = 0;
+        ports_enabled = 0;
+        if (scan_shift_memories::ports.size() != netlist_ports)
+            $display("scan-shift: %0d memory ports in the simulation, netlist trace gives %0d",
+                     scan_shift_memories::ports.size(), netlist_ports);
+        foreach (scan_shift_memories::ports[index]) begin
+            record = scan_shift_memories::ports[index];
+            if (!unchecked.exists(record.macro)) unchecked[record.macro] = 0;
+            if (record.edges == 0) begin
+                unchecked[record.macro]++;
+                $display("scan-shift: memory %s port %s UNCHECKED, its clock never rose while shifting", record.macro, record.port);
+                continue;
+            end
+            ports_checked++;
+            if (record.enabled == 0) begin
+                $display("scan-shift: memory %s port %s held disabled for %0d clock edges", record.macro, record.port, record.edges);
+                continue;
+            end
+            ports_enabled++;
+            $display("scan-shift: memory %s port %s ENABLED at %0d of %0d clock edges, first at %0d ns with %s",
+                     record.macro, record.port, record.enabled, record.edges, record.first, record.value);
+        end
+        foreach (unchecked[macro])
+            if (unchecked[macro] == 0) macros_checked++;
+    endtask
+
     initial begin
         string path;
         int broken = 0;
         int shifted = 0;
         int length;
+        int macros_checked;
+        int ports_checked;
+        int ports_enabled;
 
         if (!$value$plusargs("chains=%s", path)) $fatal(1, "scan-shift: no +chains=FILE given");
         read_expected(path);
@@ -123,13 +232,16 @@ module scan_shift_tb;
                 driven[cycle][chain] = next_bit(chain);
 
         // Shift the patterns in and record the outputs
-        $display("scan-shift: shifting %0d cycles into %0d chains, %0d scan flip-flops", cycles, CHAINS, netlist_flops);
+        $display("scan-shift: shifting %0d cycles into %0d chains, %0d scan flip-flops, watching %0d memory ports",
+                 cycles, CHAINS, netlist_flops, scan_shift_memories::ports.size());
+        scan_shift_memories::shifting = 1'b1;
         for (int cycle = 0; cycle < cycles; cycle++) begin
             @(negedge shift_clock);
             observed[cycle] = scan_out;
             scan_in = driven[cycle];
             if (cycle % 2000 == 1999) $display("scan-shift: %0d cycles shifted", cycle + 1);
         end
+        scan_shift_memories::shifting = 1'b0;
 
         // Judge each chain against its own pattern and its traced length
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -155,8 +267,13 @@ module scan_shift_tb;
                     $display("scan-shift: scan_out[%0d] carries the pattern of scan_in[%0d]", chain, source);
         end
 
-        $display("scan-shift: %0d chains, %0d of %0d flops, %0d broken", CHAINS, shifted, netlist_flops, broken);
-        if (broken != 0 || shifted != netlist_flops) $fatal(1, "scan-shift: FAIL");
+        judge_memories(macros_checked, ports_checked, ports_enabled);
+
+        $display("scan-shift: %0d chains, %0d of %0d flops, %0d broken, %0d of %0d memories, %0d of %0d ports, %0d enabled",
+                 CHAINS, shifted, netlist_flops, broken, macros_checked, netlist_macros, ports_checked, netlist_ports, ports_enabled);
+        if (broken != 0 || shifted != netlist_flops || netlist_ports == 0 || macros_checked != netlist_macros
+            || ports_checked != netlist_ports || ports_enabled != 0)
+            $fatal(1, "scan-shift: FAIL");
         $finish;
     end
 

@@ -137,8 +137,8 @@ machine (15 cores, the second under load from other flows), within the aim of
 | `make flow-ci` | flow through global placement and its checks |
 | `make check-floorplan` | placed design against floorplan and scan targets |
 | `make four-state`, `four-state-final` | Icarus four-state reset check on the synthesized and the final netlist |
-| `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) |
-| `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, which must fail |
+| `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) and require every SRAM memory enable to stay low at each clock edge of its port |
+| `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, or one SRAM enable tied high (`SCAN_SHIFT_BREAK=swap`, `cut` or `enable`), which must fail |
 | `make signoff` | every stage to GDS, own checks, then the whole sign-off run |
 
 `build/` holds every result and is not committed. Tools: the machine's
