@@ -23,6 +23,8 @@ Date        RTL         Change                                             Stage
 2026-12-23  ff431e7     first route, antenna repair, GDS, whole sign-off   routed            -0.074    -0.65     -0.044     0         0    5.34 mm2, 51%
 2026-12-23  ff431e7     names kept, scan hold cells; partial sign-off      routed            -0.138    -0.95     -0.087     0         0    5.34 mm2, 51%
 2026-12-23  ff431e7     repair stage on the second route; partial          repaired          -0.145    -0.39     +0.048     n/a       0    5.34 mm2, 51%
+2026-12-23  ff431e7     second repair round, well keep-outs; whole run     repaired          +0.116    0         +0.050     n/a       0    5.34 mm2, 51%
+2026-12-23  ff431e7     third repair round, capacitance edits; whole run   repaired          +0.114    0         +0.050     n/a       0    5.34 mm2, 51%
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -40,10 +42,12 @@ The runs that decided something have a record of their own:
 * First routed design and whole sign-off run (``2026-12-23-first-route.rst``)
 * Second routed design, names kept (``2026-12-23-second-route.rst``)
 * Repair stage on the second routed design (``2026-12-23-repair-eco.rst``)
+* Repair rounds two and three, and the whole run on the last (``2026-12-23-repair-rounds.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
 blue with their Metal4 supply bars, and the TopMetal1 straps in orange. The
-routed picture (``iapetus_dfe_routed.png``, from the first route) is drawn with
-``PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
+routed picture (``iapetus_dfe_routed.png``, from the third repair round) is
+drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/eco3
+PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
 filler cells and the blue Metal4 holds signal wires as well.

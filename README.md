@@ -10,33 +10,37 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-Figures below come from the first routed design: RTL commit ff431e7 with flow
-commit 13f04fa, and one whole `signoff run signoff/iapetus_dfe.toml` on its
-GDS (run record `runs/2026-12-23-first-route.rst`), unless a row says
-otherwise. The design is **not signed off**. The whole run shows every class
-of miss that is still open, and each stands in `signoff/pending` with its
-figure.
+Figures below come from the repaired routed design that the committed flow
+makes: RTL commit ff431e7, flow commit 569a18a (three repair rounds after the
+final stage, `eco3` the last), and one whole `signoff run
+signoff/iapetus_dfe.toml --record` on its GDS in both modes at the slow,
+typical and fast corners (run record `runs/2026-12-23-repair-rounds.rst`),
+unless a row says otherwise. That run ends in **SIGNOFF PASS**
+(29 checks passed, none pending), and the project's own scripts pass on the
+same database. The requirements call the design signed off once `make
+signoff` gives this from a clean checkout in one piece, which has not been run
+yet (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | -0.074 ns, 20 endpoints, TNS -0.65 ns | first route, sign-off |
-| Setup, shift mode (40 ns), and pclk | WNS >= 0 | met | same |
-| Hold, func and shift | >= 0 at every corner | -0.044 ns fast (70 endpoints), -0.032 ns slow | same |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.114 ns, typical +1.520 ns, fast +1.975 ns; TNS 0 | eco3, sign-off |
+| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.54 ns, typical +26.63 ns, fast +27.83 ns; TNS 0 | same |
+| Hold, func and shift | >= 0 at every corner | fast +0.050 ns, typical +0.092 ns, slow +0.116 ns, both modes | same |
 | 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep) | bench workload run |
 | Lanes | 1 to 2 | 1 (see below) | trial synthesis |
-| Synthesized cells | about 33,000; ceiling 66,000 | 125,533 from Yosys; 60,020 logic cells without ABC buffers; 11,347 flip-flops | flow synthesis of ff431e7 |
-| Core and die | 46% start, 1.5:1 | core 2,829 x 1,886 um (5.34 mm2), die 2,849 x 1,909 um | same |
-| Utilization | 42 to 56% | 47.4% after placement, 51% routed (cells and macros, fill aside) | same |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing | first route |
-| Antennas | 0 | 0 (after two rounds of repair) | first route, sign-off |
-| DRC, LVS | clean | LVS passes (SRAMs as the kit's black boxes); DRC: 2 `NW.b1` markers so far, two deck parts unfinished | same |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 31 slew and 19 capacitance misses, one clock buffer with fanout 16 | same |
-| Power, workload at 115 MHz | | 103.2 mW (typical corner); 102.9 mW on the second route | same |
-| Static IR drop per rail | 3% | VDD 0.10% (1.14 mV), VSS 0.08% (0.92 mV), fed over the TopMetal1 pins | same |
-| Bench, coverage, mutants | pass; 90% lines and branches | 12 of 12 runs; 98.2% lines, 97.6% branches; mutants pass, four survive | sign-off and CI |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,347 of 11,347 flip-flops; four-state passes on the synthesized and final netlists | `make scan-shift`, `four-state-final` on the first route |
+| Synthesized cells | about 33,000; ceiling 66,000 | 124,020 from Yosys; 59,277 logic cells without ABC buffers and ties; 11,331 flip-flops | flow synthesis of ff431e7, sign-off `size` |
+| Core and die | 46% start, 1.5:1 | core 2,829 x 1,886 um (5.34 mm2), die 2,849 x 1,909 um | floorplan |
+| Utilization | 42 to 56% | 45.8% of the core at the floorplan (netlist cells and macros); 51.1% final (1.542 mm2 of cells and 1.182 mm2 of macros, fill aside) | floorplan derivation in `flow/config.mk`; eco3, sign-off |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair round | base route and eco to eco3 |
+| Antennas | 0 | 0 | eco3, sign-off |
+| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items, 750,124 instances compared (SRAMs as the kit's black boxes) | eco3, sign-off |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | eco3, sign-off |
+| Power, workload at 115 MHz | | 102.9 mW (typical corner, activity of the workload run) | eco3, sign-off |
+| Static IR drop per rail | 3% | VSS 0.10% (1.24 mV), VDD 0.08% (1.02 mV), fed over the 40 TopMetal1 pins of each rail | eco3, sign-off |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | eco3, sign-off |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,331 of 11,331 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | `make scan-shift`, `four-state`, `four-state-final` on eco3 |
 
 ## Lane count
 
@@ -67,41 +71,45 @@ Closed:
   stitched by placement, clock tree with the SRAM clocks on an early tap
   (review finding R9), routing with no overflow and no router violation,
   antenna repair, GDS.
-- A whole sign-off run in both modes on the routed GDS. Passing: lock, design,
-  size, structure, bench, coverage, mutants, gatesim, crossings, equiv,
-  placement, macros, grid, routing, antenna, parasitics, corners, clocks, sdc,
-  constrained, exceptions, power, ir, lvs.
-- Own checks on the final netlist: scan shift through all 16 chains
-  (`make scan-shift`, seen to fail on a broken chain with `make
-  scan-shift-broken`) and the four-state reset check (`make four-state`,
-  `make four-state-final`).
+- Three repair rounds on the routed database as flow stages (`make eco`,
+  `eco2`, `eco3`): slew, capacitance, fanout, setup and hold repair with the
+  extracted parasitics of each corner, well keep-outs at the SRAM pin-edge
+  corners (the `NW.b1` markers of the first GDS), and sizing of the last pins
+  over their capacitance limit.
+- A whole sign-off run in both modes on the GDS of `eco3` with SIGNOFF PASS:
+  lock, design, size, structure, bench, coverage, mutants, gatesim, crossings,
+  equiv, rtl, placement, macros, grid, routing, antenna, parasitics, corners,
+  slack, clocks, electrical, sdc, constrained, exceptions, power, ir, lvs,
+  drc and goals; `runs/signoff.csv` recorded from it.
+- Own checks on the final netlist: scan shift through all 16 chains with
+  every SRAM enable held low (`make scan-shift`, seen to fail on a swapped
+  link, a cut link and an enable tied high with `make scan-shift-broken`) and
+  the four-state reset check (`make four-state`, `make four-state-final`).
 
-Open, each in `signoff/pending` with its figure:
-- `slack`: setup -0.074 ns (func, slow) and hold -0.044 ns (fast) on the
-  first route.
-- `electrical`: slew, capacitance, and the `pclk` tree root's fanout of 16.
-- A second routed run, which the committed flow makes (flow commit 3dc4392,
-  `runs/2026-12-23-second-route.rst`), keeps the register names through
-  synthesis and passes `rtl`, which the first route failed on mispaired
-  names (`runs/2026-12-23-rtl-names.rst`). Every other check run on it passed
-  except `slack` (setup -0.138 ns, hold -0.087 ns slow and -0.059 ns fast) and
-  `electrical` (the same classes of miss). The pending rows give its figures.
-  `drc`, `lvs` and the function checks were not run on it.
-- The repair stage on the routed database (`make eco`) ran on the second
-  route (`runs/2026-12-23-repair-eco.rst`, `signoff run ... -D variant=eco`):
-  hold now meets at every corner in both modes, and slew and fanout meet;
-  setup misses by 0.145 ns on 5 endpoints (TNS -0.39 ns) and capacitance on 4
-  pins. Every other check run on it passed, `rtl`, `gatesim` and `lvs`
-  included; `drc` was not run on its GDS.
-- `drc`: on the first GDS, two `NW.b1` markers at the west corners of the
-  turned symbol banks 2 and 3, and two parts of the deck still running after
-  2 h 20 min when this was written.
-- `record`: `runs/signoff.csv` waits for a run worth recording.
-- Four mutants survive (listed in `tb/README.rst`).
+Open:
+- `make signoff` has not been run in one piece from a clean checkout. Its
+  stages were run from clean work trees (synthesis to GDS on the second
+  route; the rounds `eco` and `eco2` rebuilt from commit 569a18a into a
+  separate folder gave the same netlist and DEF as the cached ones) and its
+  own checks and the command separately. A clean rebuild takes about 7 hours on this
+  machine.
+- The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
+  release of over 10,000 cells leaves them out); on the first GDS two of their
+  six parts had not finished after 2 h 20 min, and the four that finished
+  found nothing. Density rules are not checked, since no metal fill is
+  inserted.
+- Four mutants survive; `tb/README.rst` gives, for each one, why no port-level
+  test can catch it. The hold of the SRAM enables in scan mode is covered on
+  the netlist by `make scan-shift`, not by a testbench run.
 - The IR drop is read with the supply fed over all TopMetal1 pins, since the
   package's bumps are not known; a real feed pattern will read higher.
-- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.35 mm2 placed), so the
+- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.54 mm2 routed), so the
   core is 5.34 mm2 instead of about 4.0 mm2.
+- Synthesis merges equal registers across the SRAM wrappers' input stages, so
+  some banks share address and data registers over long nets.
+- The floorplan itself still lets cells into the row ends beside the SRAM
+  pin-edge corners; the keep-outs are placed by the second repair round, so a
+  new floorplan should cut those rows instead.
 
 ## RTL freeze
 
@@ -134,12 +142,13 @@ machine (15 cores, the second under load from other flows), within the aim of
 | `make model-test`, `make cases` | model self-test; regenerate `tests/cases/` |
 | `make bench` | Verilator build and the 12 testbench runs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/flow` |
+| `make eco`, `eco2`, `eco3` | repair rounds on the routed database, each into its own variant; `eco3` is the database that sign-off reads |
 | `make flow-ci` | flow through global placement and its checks |
 | `make check-floorplan` | placed design against floorplan and scan targets |
 | `make four-state`, `four-state-final` | Icarus four-state reset check on the synthesized and the final netlist |
 | `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) and require every SRAM memory enable to stay low at each clock edge of its port |
 | `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, or one SRAM enable tied high (`SCAN_SHIFT_BREAK=swap`, `cut` or `enable`), which must fail |
-| `make signoff` | every stage to GDS, own checks, then the whole sign-off run |
+| `make signoff` | every stage to GDS and the repair rounds, own checks, then the whole sign-off run |
 
 `build/` holds every result and is not committed. Tools: the machine's
 `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys
