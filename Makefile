@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/iapetus_dfe.toml
 
-.PHONY: all ci signoff lock
+.PHONY: all ci signoff release lock
 all: place
 
 include model/model.mk
@@ -74,14 +74,33 @@ ci-check-floorplan: $(CI_LEGALIZED_ODB)
 	CHECK_DB=$(CI_LEGALIZED_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Rebuild every level to GDS and sign it off
-# Every own check runs even when an earlier one fails, and the command runs last.
+# The own checks run beside the command, each into its own log, and every one runs even when another fails.
 SIGNOFF_OWN_CHECKS := four-state four-state-final check-floorplan scan-shift
-signoff: eco3
-	@failed=; \
+SIGNOFF_LOGS := build/signoff_logs
+signoff: repair
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
+	@start=$$(date +%s); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "signoff: $$check"; \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    echo "signoff: $$check started, log in $(SIGNOFF_LOGS)/$$check.log"; \
+	    ( $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$$check.status ) & \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	set -o pipefail; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	echo $$? > $(SIGNOFF_LOGS)/signoff.status; \
+	wait; \
+	echo "signoff $$(( $$(date +%s) - start )) s, own checks beside it, ended $$(date -u +%FT%TZ)" | tee -a $(FLOW_TIMES); \
+	failed=; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    echo "signoff: ---- $$check"; \
+	    tail -5 $(SIGNOFF_LOGS)/$$check.log; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2> /dev/null)" = 0 ] || failed="$$failed $$check"; \
+	done; \
+	[ "$$(cat $(SIGNOFF_LOGS)/signoff.status 2> /dev/null)" = 0 ] || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: passed"
+
+# Judge the same database against the release bars
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release

@@ -55,28 +55,51 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/cts.sha FORCE
 $(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
 	$(call flow_digest,final,Final,$(FLOW_FINAL_INPUTS),route)
 
+# Record each stage's wall time
+FLOW_TIMES = $(FLOW_WORK)/stage_times.txt
+define flow_time_start
+	@mkdir -p $(FLOW_STAMPS) && date +%s > $(FLOW_STAMPS)/$(1).start
+endef
+define flow_time_end
+	@echo "$(1) $$(( $$(date +%s) - $$(cat $(FLOW_STAMPS)/$(1).start) )) s, $(NUM_CORES) threads, ended $$(date -u +%FT%TZ)" | tee -a $(FLOW_TIMES)
+endef
+
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	$(call flow_time_start,synth)
 	@echo "flow: synthesis"
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call flow_time_end,synth)
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_RESULTS)/1_synth.odb
+	$(call flow_time_start,floorplan)
 	@echo "flow: floorplan, scan replacement, macros, pins and power grid"
 	$(FLOW_ORFS) do-floorplan
+	$(call flow_time_end,floorplan)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha $(FLOW_RESULTS)/2_floorplan.odb
+	$(call flow_time_start,global_place)
 	@echo "flow: global placement and scan stitching"
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_time_end,global_place)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call flow_time_start,detail_place)
 	@echo "flow: repair and detailed placement"
 	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call flow_time_end,detail_place)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_RESULTS)/3_place.odb
+	$(call flow_time_start,cts)
 	@echo "flow: clock tree"
 	$(FLOW_ORFS) do-cts
+	$(call flow_time_end,cts)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_RESULTS)/4_cts.odb
+	$(call flow_time_start,route)
 	@echo "flow: routing"
 	$(FLOW_ORFS) do-route
+	$(call flow_time_end,route)
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_RESULTS)/5_route.odb
+	$(call flow_time_start,final)
 	@echo "flow: final"
 	$(FLOW_ORFS) do-finish do-gds
+	$(call flow_time_end,final)
 
 .PHONY: synth floorplan place cts route final
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -86,66 +109,90 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-# Repairs on the routed database
-# Three rounds of eco_repair.tcl follow the final stage, each into a variant of its own with its fill stage,
-# final report and GDS. eco repairs the base variant's database. eco2 repairs eco's, with two edits of its own:
-# well keep-outs at the SRAM corners (eco_well_keepout.tcl) and the capacitance misses that repair_design
-# leaves (eco_cap_edits.tcl). eco3 repairs eco2's with the capacitance edits alone, because a buffer that
-# repair_design adds is judged with no wire and may come out over its limit again. Each round reads its
-# source's 6_final.spef for every corner, with the capacitance scaled as sign-off's corners take it (max RC
-# at slow, min RC at fast; repair.mk).
-ECO_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl
-ECO2_EDITS = $(FLOW_SCRIPTS)/eco_well_keepout.tcl $(FLOW_SCRIPTS)/eco_cap_edits.tcl
-ECO2_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO2_EDITS)
-ECO3_EDITS = $(FLOW_SCRIPTS)/eco_cap_edits.tcl
-ECO3_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO3_EDITS)
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco
-ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco2
-ECO3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/eco3
-ECO_PARASITICS_DIR = $(FLOW_WORK)/eco_parasitics
+# Repair stage on the routed database
+# repair.tcl repairs the final stage's database into a variant of its own, with its fill stage, final report
+# and GDS. It reads the final stage's 6_final.spef for every corner, with the capacitance scaled as sign-off's
+# corners take it (max RC at slow, min RC at fast; repair.mk), so it starts from sign-off's parasitics. The
+# repaired database is then checked on its own extraction, scaled the same way. Only where a pin is still over
+# its capacitance limit does a second pass run, with the capacitance edits alone, from the first pass's result.
+REPAIR_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_capacitance.tcl \
+    $(FLOW_SCRIPTS)/repair_check.tcl
+REPAIR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/repair
+REPAIR_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/iapetus_dfe/repair
+REPAIR_PARASITICS_DIR = $(FLOW_WORK)/repair_parasitics
 include $(FLOW_DIR)/repair.mk
 
-$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha FORCE
-	$(call flow_digest,eco,Repair,$(ECO_INPUTS),final)
-$(FLOW_STAMPS)/eco2.sha: $(FLOW_STAMPS)/eco.sha FORCE
-	$(call flow_digest,eco2,Repair,$(ECO2_INPUTS),eco)
-$(FLOW_STAMPS)/eco3.sha: $(FLOW_STAMPS)/eco2.sha FORCE
-	$(call flow_digest,eco3,Repair,$(ECO3_INPUTS),eco2)
+$(FLOW_STAMPS)/repair.sha: $(FLOW_STAMPS)/final.sha FORCE
+	$(call flow_digest,repair,Repair,$(REPAIR_INPUTS),final)
 
-# One round: $(1) source results, $(2) variant, $(3) edits, $(4) 0 to skip repair_design
-define eco_round
-	@echo "flow: repair round $(2) on $(1)/6_final.odb"
-	@rm -rf $(ECO_PARASITICS_DIR)/$(2) && mkdir -p $(ECO_PARASITICS_DIR)/$(2)
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(ECO_SLOW_C_SCALE) PF/' $(1)/6_final.spef > $(ECO_PARASITICS_DIR)/$(2)/slow_$(2).spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(ECO_FAST_C_SCALE) PF/' $(1)/6_final.spef > $(ECO_PARASITICS_DIR)/$(2)/fast_$(2).spef
-	cp $(1)/6_final.spef $(ECO_PARASITICS_DIR)/$(2)/typ_$(2).spef
-	@grep -q '^\*C_UNIT $(ECO_SLOW_C_SCALE) PF$$' $(ECO_PARASITICS_DIR)/$(2)/slow_$(2).spef && \
-	    grep -q '^\*C_UNIT $(ECO_FAST_C_SCALE) PF$$' $(ECO_PARASITICS_DIR)/$(2)/fast_$(2).spef || \
-	    { echo "flow: 6_final.spef has no '*C_UNIT 1 PF' line to scale"; exit 1; }
-	ECO_DB=$(1)/6_final.odb ECO_SPEF=$(1)/6_final.spef ECO_PARASITICS=$(ECO_PARASITICS_DIR)/$(2) ECO_EDITS="$(3)" ECO_REPAIR_DESIGN=$(4) \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(2) NUM_CORES=$(NUM_CORES) \
-	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/$(2)/6_1_fill.sdc $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/$(2)/6_final.sdc
-	@echo "flow: final report and GDS of $(2)"
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(2) NUM_CORES=$(NUM_CORES) do-6_report do-gds
+# Scale one database's extraction to the three corners: $(1) results folder, $(2) parasitics folder
+define repair_parasitics
+	@rm -rf $(2) && mkdir -p $(2)
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(REPAIR_SLOW_C_SCALE) PF/' $(1)/6_final.spef > $(2)/slow_repair.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(REPAIR_FAST_C_SCALE) PF/' $(1)/6_final.spef > $(2)/fast_repair.spef
+	cp $(1)/6_final.spef $(2)/typ_repair.spef
+	@grep -q '^\*C_UNIT $(REPAIR_SLOW_C_SCALE) PF$$' $(2)/slow_repair.spef && \
+	    grep -q '^\*C_UNIT $(REPAIR_FAST_C_SCALE) PF$$' $(2)/fast_repair.spef || \
+	    { echo "flow: $(1)/6_final.spef has no '*C_UNIT 1 PF' line to scale"; exit 1; }
 endef
 
-$(ECO_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_RESULTS)/6_final.odb
-	$(call eco_round,$(FLOW_RESULTS),eco,)
-$(ECO2_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco2.sha $(ECO_RESULTS)/6_final.odb
-	$(call eco_round,$(ECO_RESULTS),eco2,$(ECO2_EDITS))
-$(ECO3_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco3.sha $(ECO2_RESULTS)/6_final.odb
-	$(call eco_round,$(ECO2_RESULTS),eco3,$(ECO3_EDITS),0)
+# One pass: $(1) source database, $(2) its parasitics folder, $(3) pass number
+define repair_pass
+	@echo "flow: repair pass $(3) on $(1)"
+	REPAIR_DB=$(1) REPAIR_PARASITICS=$(2) REPAIR_PASS=$(3) \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=repair NUM_CORES=$(NUM_CORES) \
+	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/repair.tcl RUN_LOG_NAME_STEM=6_repair$(3)
+	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
+	@echo "flow: final report and GDS of pass $(3)"
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=repair NUM_CORES=$(NUM_CORES) do-6_report do-gds
+	$(call repair_parasitics,$(REPAIR_RESULTS),$(REPAIR_PARASITICS_DIR)/check$(3))
+endef
 
-.PHONY: eco eco2 eco3
-eco: $(ECO_RESULTS)/6_final.odb
-eco2: $(ECO2_RESULTS)/6_final.odb
-eco3: $(ECO3_RESULTS)/6_final.odb
+# Check one pass's result: $(1) pass number
+# The check writes the number of pins over their capacitance limit, and no number when it fails.
+define repair_check
+	@rm -f $(REPAIR_LOGS)/6_repair$(1)_check.count
+	REPAIR_CHECK_DB=$(REPAIR_RESULTS)/6_final.odb REPAIR_PARASITICS=$(REPAIR_PARASITICS_DIR)/check$(1) \
+	    REPAIR_CHECK_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/iapetus_dfe/repair/6_repair$(1)_check.rpt \
+	    REPAIR_CHECK_STATUS=$(REPAIR_LOGS)/6_repair$(1)_check.count \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=repair NUM_CORES=$(NUM_CORES) \
+	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/repair_check.tcl RUN_LOG_NAME_STEM=6_repair$(1)_check
+	@grep -Eq '^[0-9]+$$' $(REPAIR_LOGS)/6_repair$(1)_check.count || { echo "flow: repair check $(1) left no count"; exit 1; }
+endef
 
-# The database that sign-off and the own checks read: the last repair round's
-FINAL_RESULTS = $(ECO3_RESULTS)
+$(REPAIR_RESULTS)/6_final.odb: $(FLOW_STAMPS)/repair.sha $(FLOW_RESULTS)/6_final.odb
+	$(call flow_time_start,repair)
+	@rm -rf $(REPAIR_RESULTS) $(REPAIR_LOGS) && mkdir -p $(REPAIR_LOGS)
+	$(call repair_parasitics,$(FLOW_RESULTS),$(REPAIR_PARASITICS_DIR)/pass1)
+	$(call repair_pass,$(FLOW_RESULTS)/6_final.odb,$(REPAIR_PARASITICS_DIR)/pass1,1)
+	$(call repair_check,1)
+	@if [ "$$(cat $(REPAIR_LOGS)/6_repair1_check.count)" = 0 ]; then \
+	    echo "flow: repair pass 1 left no capacitance miss"; \
+	else \
+	    echo "flow: $$(cat $(REPAIR_LOGS)/6_repair1_check.count) capacitance misses after pass 1, running pass 2"; \
+	    cp $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_pass1.odb && \
+	    $(MAKE) --no-print-directory repair-pass2 FLOW_WORK=$(FLOW_WORK) NUM_CORES=$(NUM_CORES); \
+	fi
+	@test -f $(REPAIR_RESULTS)/6_final.gds || { echo "flow: the repair stage wrote no GDS"; exit 1; }
+	$(call flow_time_end,repair)
+
+# Second pass, from the first pass's result
+.PHONY: repair-pass2
+repair-pass2:
+	$(call repair_pass,$(REPAIR_RESULTS)/6_pass1.odb,$(REPAIR_PARASITICS_DIR)/check1,2)
+	$(call repair_check,2)
+	@count=$$(cat $(REPAIR_LOGS)/6_repair2_check.count); \
+	if [ "$$count" != 0 ]; then echo "flow: $$count capacitance misses after pass 2"; exit 1; fi
+	@echo "flow: repair pass 2 left no capacitance miss"
+
+.PHONY: repair
+repair: $(REPAIR_RESULTS)/6_final.odb
+
+# The database that sign-off and the own checks read
+FINAL_RESULTS = $(REPAIR_RESULTS)
 
 # Placed design against the floorplan and scan plan
 .PHONY: check-floorplan

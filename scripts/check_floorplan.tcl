@@ -290,6 +290,58 @@ foreach inst $macros {
 }
 result "[dict get $settings MACRO_CHANNEL] um pin channel at every macro" $problems
 
+# Corner keep-outs
+# A cell must stand 2.265 um clear of the pin-edge line where a row passes either end of it (NW.b1 of 1.8 um, the
+# SRAM's n-well 0.225 um past its pin edge, a cell's 0.24 um past the cell). A hard blockage must cover that
+# quadrant at both ends of every pin edge, and no cell may stand in it.
+set problems {}
+set clearance [expr {round(2.265 * $dbu)}]
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set corners 0
+foreach inst $macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    switch [$inst getOrient] {
+        R0 { set ends [list [list $x0 $y0 -1 -1] [list $x1 $y0 1 -1]] }
+        MX { set ends [list [list $x0 $y1 -1 1] [list $x1 $y1 1 1]] }
+        R90 { set ends [list [list $x1 $y0 1 -1] [list $x1 $y1 1 1]] }
+        R270 { set ends [list [list $x0 $y0 -1 -1] [list $x0 $y1 -1 1]] }
+        default { continue }
+    }
+    foreach end $ends {
+        lassign $end x y sx sy
+        set qx0 [expr {min($x, $x + $sx * $clearance)}]
+        set qx1 [expr {max($x, $x + $sx * $clearance)}]
+        set qy0 [expr {min($y, $y + $sy * $clearance)}]
+        set qy1 [expr {max($y, $y + $sy * $clearance)}]
+        set covered 0
+        foreach box $hard_blockages {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 <= $qx0 && $by0 <= $qy0 && $bx1 >= $qx1 && $by1 >= $qy1} {
+                set covered 1
+                break
+            }
+        }
+        set corner "[$inst getName] corner at [um $x] [um $y]"
+        if {!$covered} {
+            lappend problems "$corner has no hard blockage over its [um $clearance] um quadrant"
+        }
+        foreach cell $others {
+            lassign [box_of $cell] ox0 oy0 ox1 oy1
+            if {$ox0 < $qx1 && $ox1 > $qx0 && $oy0 < $qy1 && $oy1 > $qy0} {
+                lappend problems "[$cell getName] stands in the quadrant of the $corner"
+            }
+        }
+        incr corners
+    }
+}
+result "$corners pin-edge corners kept clear of cells by hard blockages" $problems
+
 # Pin sides
 set problems {}
 set unplaced 0

@@ -4,11 +4,11 @@ include = "signoff/iapetus_dfe.limits.toml"
 design = "design.json"
 patience = 4
 
-# The database to judge: the last repair round's (make eco3). -D variant=base, eco or eco2 reads the database
-# before the rounds or after one of them, and -D variant=base -D stage=3_place or 4_cts an earlier stage.
+# The database to judge: the repair stage's (make repair). -D variant=base reads the final stage's database,
+# and -D variant=base -D stage=3_place or 4_cts an earlier stage.
 [vars]
 stage = "6_final"
-variant = "eco3"
+variant = "repair"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/iapetus_dfe/base/1_2_yosys.v"

@@ -151,6 +151,41 @@ dict for {group members} $::placed {
     }
 }
 
+# Keep cells away from the n-well at both ends of every pin edge
+# The SRAMs' column control sits in an n-well that reaches 0.225 um past the pin edge of the outline, over its
+# whole length. A cell's n-well reaches 0.24 um past the cell, and NW.b1 asks 1.8 um between wells of different
+# nets, so a cell must stand 2.265 um clear of the pin-edge line where it passes the end of that edge. The rows
+# beside a macro end 2.1 um from its side, which left two markers at the corners of the turned symbol banks.
+# A hard blockage in the quadrant diagonally outside each end covers that distance, rounded up to five sites
+# (2.4 um) across the rows and to 3.0 um along them.
+set well_overhang 0.225
+set cell_well_overhang 0.24
+set well_spacing 1.8
+set site_width [expr {[[[lindex [$::block getRows] 0] getSite] getWidth] / double($::dbu)}]
+set well_clearance [expr {$well_spacing + $well_overhang + $cell_well_overhang}]
+set ::corner_dx [expr {ceil($well_clearance / $site_width - 1e-6) * $site_width}]
+set ::corner_dy 3.0
+puts [format "Corner keep-outs: %.3f um clearance, %.2f by %.2f um" $well_clearance $::corner_dx $::corner_dy]
+proc corner_keep_outs {x0 y0 x1 y1 orient} {
+    switch $orient {
+        R0 { set ends [list [list $x0 $y0 -1 -1] [list $x1 $y0 1 -1]] }
+        MX { set ends [list [list $x0 $y1 -1 1] [list $x1 $y1 1 1]] }
+        R90 { set ends [list [list $x1 $y0 1 -1] [list $x1 $y1 1 1]] }
+        R270 { set ends [list [list $x0 $y0 -1 -1] [list $x0 $y1 -1 1]] }
+    }
+    foreach end $ends {
+        lassign $end x y sx sy
+        set xa [expr {$x + $sx * $::corner_dx}]
+        set ya [expr {$y + $sy * $::corner_dy}]
+        keep_out [expr {min($x, $xa)}] [expr {min($y, $ya)}] [expr {max($x, $xa)}] [expr {max($y, $ya)}] 0
+    }
+}
+dict for {group members} $::placed {
+    dict for {index box} $members {
+        corner_keep_outs {*}$box [[dict get $::banks $group $index] getOrient]
+    }
+}
+
 # Close the narrow gaps between neighbouring macros, which would only hold stranded cells
 keep_out [lindex [dict get $::placed receive 0] 2] $core_y0 [lindex [dict get $::placed receive 1] 0] [expr {$core_y0 + $receive_height}] 0
 keep_out [lindex [dict get $::placed residual 0] 2] $core_y0 [lindex [dict get $::placed residual 1] 0] [expr {$core_y0 + $residual_height}] 0

@@ -2,14 +2,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
-set ::eco_start [clock seconds]
+set ::repair_start [clock seconds]
 
-proc eco_progress {message} {
-    utl::info FLW 950 "eco, [expr {[clock seconds] - $::eco_start}] s: $message"
+proc repair_progress {message} {
+    utl::info FLW 950 "repair pass $::env(REPAIR_PASS), [expr {[clock seconds] - $::repair_start}] s: $message"
 }
 
-proc eco_report {message} {
-    eco_progress $message
+proc repair_report {message} {
+    repair_progress $message
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -21,7 +21,7 @@ proc eco_report {message} {
 }
 
 # List each net's pins with their cells' masters and places
-proc eco_net_signatures {block} {
+proc repair_net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -39,14 +39,14 @@ proc eco_net_signatures {block} {
 }
 
 # Read the routed database
-eco_progress "reading $::env(ECO_DB)"
+repair_progress "reading $::env(REPAIR_DB)"
 source_env_var_if_exists PLATFORM_TCL
 
 # Read the views, with the typical corner added
 # The flow loads only the slow and fast views. The SRAMs' typical view limits their input slew to 0.476 ns,
 # which the slow view does not hold, so repair_design sees that limit only with the typical corner loaded.
-set eco_corners [concat $::env(CORNERS) typ]
-define_corners {*}$eco_corners
+set repair_corners [concat $::env(CORNERS) typ]
+define_corners {*}$repair_corners
 foreach corner $::env(CORNERS) {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
         read_liberty -corner $corner $lib
@@ -55,7 +55,7 @@ foreach corner $::env(CORNERS) {
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner typ [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
 }
-read_db $::env(ECO_DB)
+read_db $::env(REPAIR_DB)
 set block [ord::get_db_block]
 
 # Read the constraints against the built tree
@@ -71,20 +71,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # so sign-off's own files for each corner are taken when given. No placement estimate goes with them, because
 # the resizer then stops on the mixed parasitics (EST-0104). It warns instead (EST-0027) and keeps the read
 # parasitics on the nets that it changes, so the slack reported after each repair is only a guide.
-if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
-    foreach corner $eco_corners {
-        set spef [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
+if {[env_var_exists_and_non_empty REPAIR_PARASITICS]} {
+    foreach corner $repair_corners {
+        set spef [glob -nocomplain $::env(REPAIR_PARASITICS)/${corner}_*.spef]
         if {[llength $spef] != 1} {
-            utl::error FLW 955 "Expected one ${corner}_*.spef in $::env(ECO_PARASITICS), found [llength $spef]."
+            utl::error FLW 955 "Expected one ${corner}_*.spef in $::env(REPAIR_PARASITICS), found [llength $spef]."
         }
-        eco_progress "reading $spef for the $corner corner"
+        repair_progress "reading $spef for the $corner corner"
         read_spef -corner $corner $spef
     }
 } else {
-    eco_progress "reading $::env(ECO_SPEF) for every corner"
-    read_spef $::env(ECO_SPEF)
+    repair_progress "reading $::env(REPAIR_SPEF) for every corner"
+    read_spef $::env(REPAIR_SPEF)
 }
-eco_report "before repair"
+repair_report "before repair"
 
 # Remove fillers
 remove_fillers
@@ -94,8 +94,8 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set nets_before [eco_net_signatures $block]
-eco_progress "recorded [dict size $cells_before] cells and [dict size $nets_before] nets"
+set nets_before [repair_net_signatures $block]
+repair_progress "recorded [dict size $cells_before] cells and [dict size $nets_before] nets"
 
 # Open incremental global routing
 source $::env(FASTROUTE_TCL)
@@ -167,22 +167,22 @@ foreach net [$block getNets] {
             $iterm connect $clone_net
         }
         incr clock_clones
-        eco_progress "[$original getName] drove [llength $sinks] sinks: $name takes [expr {$last - $first + 1}]"
+        repair_progress "[$original getName] drove [llength $sinks] sinks: $name takes [expr {$last - $first + 1}]"
     }
 }
 global_connect
-eco_progress "clock drivers split: $clock_clones clones"
+repair_progress "clock drivers split: $clock_clones clones"
 
 # Read the port budgets again against the split tree
 source $::env(FLOW_SDC_FILE)
 
 # Repair slew, capacitance and fanout
-# The margins cover the change in parasitics between the resizer's estimates and the final extraction.
-# ECO_REPAIR_DESIGN=0 leaves capacitance to the round's edits. The resizer judges a net that it adds by wire
-# load, with no wire, and one buffer that it put on a 1.2 mm net came out 15% over its limit once routed.
-if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
+# The margins cover the change in parasitics between the resizer's estimates and the final extraction. A second
+# pass (REPAIR_PASS=2) leaves capacitance to the edits below: the resizer judges a net that it adds by wire load,
+# with no wire, and one buffer that it put on a 1.2 mm net came out 15% over its limit once routed.
+if {$::env(REPAIR_PASS) == 1} {
     repair_design -slew_margin 20 -cap_margin 20 -verbose
-    eco_report "after repair_design"
+    repair_report "after repair_design"
 }
 
 # Repair setup in the functional mode
@@ -192,11 +192,11 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-eco_progress "after setup repair"
+repair_progress "after setup repair"
 
 # Repair hold with the test inputs free
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco_progress "after hold repair"
+repair_progress "after hold repair"
 report_worst_slack -min
 
 # Legalize the new and resized cells only
@@ -212,15 +212,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Own edits of the round, with the unchanged cells locked
-# ECO_EDITS names scripts that the round sources here; a cell that one of them frees is moved by the legalization.
-if {[env_var_exists_and_non_empty ECO_EDITS]} {
-    foreach script $::env(ECO_EDITS) {
-        eco_progress "sourcing $script"
-        source $script
-    }
-}
-eco_progress "legalizing with [llength $locked] cells locked"
+# Mend the capacitance misses that the resizer leaves, with the unchanged cells locked
+source $::env(FLOW_DIR)/scripts/repair_capacitance.tcl
+repair_progress "legalizing with [llength $locked] cells locked"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -245,10 +239,10 @@ foreach inst [$block getInsts] {
     }
 }
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-eco_progress "cells: $added added, $resized resized, $moved moved, $removed removed"
+repair_progress "cells: $added added, $resized resized, $moved moved, $removed removed"
 
 # Destroy the wires of every net whose pins changed or moved
-set nets_after [eco_net_signatures $block]
+set nets_after [repair_net_signatures $block]
 set rerouted 0
 dict for {name pins} $nets_after {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
@@ -260,22 +254,22 @@ dict for {name pins} $nets_after {
     }
     incr rerouted
 }
-eco_progress "wires removed from $rerouted nets"
+repair_progress "wires removed from $rerouted nets"
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-eco_progress "incremental global routing done"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_repair$::env(REPAIR_PASS)_congestion.rpt
+repair_progress "incremental global routing done"
 
 # Route in detail
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_repair$::env(REPAIR_PASS)_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
-eco_progress "detailed routing done"
+repair_progress "detailed routing done"
 
 # Repair antennas
 for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna_$round.log]
-    eco_progress "antenna check $round: $antenna_nets nets"
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/6_repair$::env(REPAIR_PASS)_antenna_$round.log]
+    repair_progress "antenna check $round: $antenna_nets nets"
     if {$antenna_nets == 0} {
         break
     }
@@ -289,15 +283,15 @@ check_placement
 global_connect
 
 # Report the result
-eco_report "after routing, with the read parasitics on the changed nets"
+repair_report "after routing, with the read parasitics on the changed nets"
 
 # Write the variant's fill stage
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-eco_progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+repair_progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
 
 # Stop on what the router left
-set report [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt]
+set report [open $::env(REPORTS_DIR)/6_repair$::env(REPAIR_PASS)_route_drc.rpt]
 set route_violations [regexp -all -line {^violation type} [read $report]]
 close $report
 if {$route_violations > 0} {
@@ -309,4 +303,4 @@ if {![design_is_routed]} {
 if {[check_antennas] > 0} {
     utl::error FLW 954 "Antenna violations remain."
 }
-eco_progress "done"
+repair_progress "done"

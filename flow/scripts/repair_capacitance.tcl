@@ -1,8 +1,8 @@
-# Capacitance misses left by the repair
+# Capacitance misses left by the resizer
 #
 # repair_design judges a net by its own wire estimate, which reads lower than
 # the extraction on a long route, so a few pins stay over their limit with the
-# extracted parasitics. Sourced by eco_repair.tcl with the unchanged cells
+# extracted parasitics. Sourced by repair.tcl with the unchanged cells
 # locked, this mends each pin still over its limit at any corner: a cell is
 # sized up one step, and an SRAM output, whose limit is 64 fF, gets its buffer
 # and that buffer's diode moved to the outer edge of the pin channel, in front
