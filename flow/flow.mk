@@ -226,3 +226,4 @@ flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 	    layout=0; \
 	done
 	@echo "flow-ci: passed"
+include $(FLOW_DIR)/views.mk
