@@ -22,7 +22,7 @@ foreach corner $corners {
 }
 
 # Count the pins over their limits
-# Only a capacitance miss calls for a second pass, whose edits size the driver up.
+# A capacitance miss calls for a second pass, whose edits size the driver up. A slew miss is reported only.
 set counts {}
 foreach check {max_slew max_capacitance} {
     set report_file $::env(REPAIR_CHECK_REPORT).$check
@@ -32,14 +32,22 @@ foreach check {max_slew max_capacitance} {
     close $report
     puts "repair-check: [dict get $counts $check] pins over their [string map {max_ {}} $check] limit"
 }
+
+# Measure setup in the functional mode and hold with the test inputs free
+# The repairs judge a buffer that they add with no wire, so a setup or hold miss on the stage's own extraction
+# also calls for a second pass.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max
+set setup [worst_slack -max]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 report_worst_slack -min
+set hold [worst_slack -min]
+set timing_misses [expr {($setup < 0) + ($hold < 0)}]
+puts "repair-check: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $timing_misses timing misses"
 
-# Leave the count for the flow, which runs a second pass on a capacitance miss
+# Leave the count of misses for the flow, which runs a second pass on any
 set status [open $::env(REPAIR_CHECK_STATUS) w]
-puts $status [dict get $counts max_capacitance]
+puts $status [expr {[dict get $counts max_capacitance] + $timing_misses}]
 close $status
