@@ -13,6 +13,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include eco/eco.mk
 
 # Check the project against the locked limits
 lock:

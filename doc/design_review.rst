@@ -190,3 +190,140 @@ runs are selected with ``+test=NAME`` on the top-level testbench
        a completion.
      - bench ``registers`` (frame held while ``CTRL.ENABLE`` is 0, with the
        port level checked every cycle)
+
+ECO plan
+--------
+
+The ECO plan (both functional changes after netlist freeze) was reviewed in the
+same way against the requirements. Findings E1 to E15 come from that review.
+Every fix is part of the ECO plan or of the revisions' RTL and testbench
+patches in ``eco/``, whose runs are those of ``make eco-bench VARIANT=eco1`` or
+``eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The ECO 1 budget items add up to 231 added cells, and with 170 moved
+       cells to 401, over the bar of 400. Two scan connections per new
+       flip-flop and the larger whole-lane synthesis figure push it higher.
+     - Every item is counted again from the larger synthesis figure, with two
+       hold buffers for each new flip-flop, the scan-enable buffers and the
+       sign-gate copies: 239 added and at most 160 moved for ECO 1, 195 and
+       200 for ECO 2. The script stops above 400.
+     - ``make eco-cells``; the script's own count
+   * - E2
+     - high
+     - ``written = x_old + applied`` puts the 8-bit adder behind the
+       subtractor and the halving. From the plan's figures the path into
+       ``new_symbol`` misses by about 0.3 to 0.45 ns.
+     - ``written`` is the midpoint of ``new`` and ``x_old``, rounded up when
+       ``change[8]`` is set, formed beside the subtractor with one
+       multiplexer after ``change[8]``. The RTL takes the same form. It
+       equals ``x_old + applied`` for all 65,536 pairs of 8-bit symbols.
+     - model self-test (``test_damp_worked_numbers``), bench ``modulation``
+       (cases ``damp_qam16``, ``damp_qam4``), ``review`` and ``pairing``
+       (``guard32_eco1``) of both revisions
+   * - E3
+     - medium
+     - ``change[8]`` drives ten loads in the halving, over the fanout limit of
+       8, and a buffer stage would take more than the 0.13 ns left.
+     - The subtractor's sign gate is duplicated, five loads each, and the
+       copies are counted. The script may not finish with negative slack on
+       the change registers.
+     - sign-off timing of the revision
+   * - E4
+     - high
+     - The valid flip-flop of the set term is claimed to be misaligned with
+       ``write_saturated`` by three cycles.
+     - None needed: ``write_saturated`` and ``can_write_valid`` are both one
+       register after ``can_r_q[3]`` and ``can_valid_q[6]``, which are
+       aligned, and ``write_valid_q[1]`` of the netlist is ``can_valid``
+       delayed eight cycles. The plan now counts the stages and tells the
+       script to find the flip-flop by counting them.
+     - bench ``review`` (case ``clamp_parts``: a single clamped write a frame
+       sets the flag, a clean frame leaves it), equivalence of the revision
+   * - E5
+     - medium
+     - The ECO 2 script on the base database would lack ECO 1, and its
+       figures come from the base.
+     - ECO 2 runs on the ECO 1 database, and its figures are taken again
+       there. Each change keeps its own 400-cell count.
+     - ECO plan
+   * - E6
+     - low
+     - The halving rule was given for bits below 7 and for bit 8. Bit 7 built
+       as a plain shift halves ``change`` = -1 to +128.
+     - The rule is written for bits 0 to 7.
+     - model self-test (``damp(5, 4)`` = 5); 66 to 143 changes of -1 in each
+       damped frame of the bench cases (their info files)
+   * - E7
+     - medium
+     - Driving D pins of synchronous-reset or enable flip-flops would bypass
+       their D-side logic.
+     - None needed: every register that ECO 1 drives is a plain flip-flop
+       (``$_DFF_P_``), and the change registers are enabled by their clock
+       gates, which stay. The plan says so.
+     - equivalence of the revision
+   * - E8
+     - medium
+     - The lane count is not stated. With two lanes a clamp in lane 1 would be
+       missed and the ECO 1 logic would double.
+     - The plan states one lane. A soft frame of more than four taps gets one
+       sweep and is not damped.
+     - bench ``modulation`` (``qam4_soft``, six taps, one sweep), ``taps``
+       and ``workload`` on the revision RTL with the base's vectors
+   * - E9
+     - medium
+     - If ACCESS lasted more than one cycle, the clear would repeat and the
+       read bit could change under the acknowledge.
+     - None needed: ACCESS lasts exactly one core cycle of each transfer, the
+       cycle in which ``bridge_rdata`` loads. The plan says so.
+     - bench ``review`` (write 0, other bits, then 1 to STATUS); a set in each
+       core cycle of a transfer is not reachable from the ports and is not
+       tested
+   * - E10
+     - medium
+     - The outcome of a clear cut by an APB reset is not given.
+     - The general rule of the interface applies: a write that reached the
+       core takes effect. The plan names it for bit 8.
+     - bench ``reset_transfer`` (APB reset in each cycle of a register
+       write); no run cuts a write of bit 8 itself
+   * - E11
+     - medium
+     - The start of the window of ``param_sweep`` and ``frame_soft`` for a
+       row's first column is not given.
+     - The plan gives it: only the last slot's columns enter the scaler, from
+       the cycle after the latch, and a frame starts only after the previous
+       frame's last cancellation. The base already depends on this window.
+     - bench ``modulation`` (two damped frames back to back), ``registers``
+       (CTRL.SOFT flipped during a hard two-sweep frame must not damp it)
+   * - E12
+     - low
+     - ECO 1 did not plan the scan-enable nets of its four flip-flops.
+     - ECO 2's rule is applied, and up to four buffers are counted.
+     - ECO plan, scan shift simulation of the revision
+   * - E13
+     - low
+     - Two positions were given for ``write_saturated``, and the distances
+       were straight lines.
+     - One position for the flip-flop and its AND gate, Manhattan distances.
+     - ECO plan
+   * - E14
+     - low
+     - The plan does not say whether the soft output is damped.
+     - The soft output keeps ``z``, undamped, as the specification gives it.
+       The plan says so with an example.
+     - bench ``modulation`` (soft beats of the damped cases against the model)
+   * - E15
+     - low
+     - The results directory ``eco3`` reads as a third ECO.
+     - The plan calls it the base's third repair round and gives its path.
+     - ECO plan

@@ -265,7 +265,7 @@ without error.
    * - 0x00C
      - STATUS
      - read, write 1 to clear
-     - [0] BUSY (read only), [1] LIST_DROPPED, [2] OVERRUN, [3] FRAME_ERROR, [4] LIST_TOO_LONG, [8] reserved, reads 0
+     - [0] BUSY (read only), [1] LIST_DROPPED, [2] OVERRUN, [3] FRAME_ERROR, [4] LIST_TOO_LONG, [8] SATURATED in revision ``eco2``, reserved and read as 0 before it
    * - 0x010
      - FRAME_COUNT
      - read only
@@ -282,6 +282,11 @@ without error.
      - PHASE[n]
      - read/write
      - entry ``n = (paddr - 0x800) / 4``: [15:0] cosine, [31:16] sine of ``2*pi*n/2048``
+
+``STATUS.SATURATED`` (revision ``eco2``) is set when a cancellation clamps the
+I or Q part of a residual that it writes, in any bank, sweep or frame. It is
+cleared by writing 1 to bit 8 and kept by writing 0. It belongs to the core
+domain: ``rst_n`` clears it and ``presetn`` alone leaves it.
 
 ``STATUS.BUSY`` is 1 from a frame's start until its last soft symbol has been
 taken. A frame finishes when its last soft symbol is taken. FRAME_CYCLES counts
@@ -301,6 +306,28 @@ cycles after the access phase begins. ``pslverr`` is 0 except for an access
 made while the core domain is in reset. Such an access completes with
 ``pslverr`` = 1, reads 0 and has no effect.
 
+Revisions
+---------
+
+The ports, the register map and the reset values are the same in every
+revision. The revisions differ only in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Difference from the base
+   * - ``base``
+     - none; STATUS bit 8 reads 0 and ignores writes
+   * - ``eco1``
+     - In the second sweep of a soft-refresh frame each symbol moves half-way
+       to its soft estimate, rounded toward the old symbol, so the soft symbols
+       of that sweep differ from the base's (specification, section "Damped
+       soft refresh"). Hard-decision frames and one-sweep frames give the
+       base's output. STATUS bit 8 reads 0.
+   * - ``eco2``
+     - as ``eco1``, and STATUS bit 8 is SATURATED
+
 Where requests meet
 -------------------
 
@@ -312,7 +339,7 @@ Where requests meet
    * - APB write to CTRL, FRAME_CFG or SWEEP_CFG in the cycle in which a frame starts
      - The frame uses the old or the new value; the order is free.
    * - STATUS flag set by the hardware in the cycle in which software clears it
-     - The flag stays set.
+     - The flag stays set. This holds for SATURATED too.
    * - APB read of the phase table during a frame
      - The read returns the stored word after a short wait, and the frame's
        output is exact.
@@ -343,7 +370,7 @@ asserted, or before the APB domain has seen it end, completes with ``pslverr``.
 
 ``presetn`` resets the APB domain. An access in progress ends, and a write that
 had already reached the core domain takes effect. The core domain keeps its
-registers and goes on detecting.
+registers, STATUS flags included, and goes on detecting.
 
 .. list-table::
    :header-rows: 1

@@ -585,18 +585,92 @@ stream has 3.05 ns (35% of the period) inside the block in each direction.
 Late changes
 ------------
 
-Two functional changes are expected after netlist freeze. Each is applied as a
-script on the routed database with the clock tree and macros frozen, at most
-400 cells added or moved, and new flip-flops on existing clock leaves and scan
-chains. Spare gates (about 1% of cells) are spread over the lanes and the
-register file for them.
+Two functional changes follow netlist freeze. Each is applied as a script on
+the routed database with the clock tree and macros frozen, at most 400 cells
+added or moved, and new flip-flops on existing clock leaves and scan chains.
+Spare gates (about 1% of cells) are spread over the lanes and the register file
+for them. The frozen RTL stays the base. Each change is kept as a patch in
+``eco/`` and makes a revision of the design:
 
-The first change damps the soft refresh from the second sweep on. The new
-symbol moves only half-way from ``x_old`` to the soft estimate, and the half is
-rounded toward ``x_old`` (toward zero as a change). Hard decision and the first
-sweep are unchanged. The refresh stage carries the sweep index and ``x_old``
-for it.
+=========  ==============================================  ==========================
+Revision   Contents                                        Stepping
+=========  ==============================================  ==========================
+``base``   the frozen design                               current
+``eco1``   damped soft refresh                             after field-trial approval
+``eco2``   ``eco1`` and the cancellation saturation flag   next
+=========  ==============================================  ==========================
 
-The second change adds a sticky status bit, set when a cancellation saturates a
-residual and cleared by writing 1. The cancel subtractors already saturate, and
-``STATUS`` bit 8 is reserved for the bit and reads 0 until then.
+The implementation of both changes on the netlist is planned in the
+Iapetus-DFE ECO plan.
+
+Damped soft refresh (``eco1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the second sweep of a frame, a soft refresh moves each symbol only half-way
+to its soft estimate. Let ``s`` be the symbol that the base writes in soft
+refresh, that is ``z = sat_12(x_old + delta)`` clamped to -L to +L, with
+``L`` = 32 at 4-QAM and 96 at 16-QAM (section "Scaling and refresh"). For each
+of I and Q, the change that is applied is
+
+- ``h = trunc((s - x_old) / 2)``, half of ``s - x_old`` rounded toward zero,
+  so toward ``x_old``,
+- ``x_new = x_old + h``, which is written to the symbol banks,
+- ``dx = h``, which the cancellation subtracts (section "Cancellation").
+
+Because ``dx`` is exactly the change that was written, the residual banks keep
+``r = y - H*x_hat`` and do not drift. ``s`` and ``x_old`` both lie in -L to +L,
+so ``s - x_old`` lies in -2L to +2L, ``h`` in -L to +L, and ``x_new`` between
+``x_old`` and ``s``. No new clamp is needed, and ``dx`` keeps its 2 x 9-bit
+format.
+
+==========  ======  =====  ===============  ======  ==========
+Modulation  x_old   s      s - x_old        h       x_new
+==========  ======  =====  ===============  ======  ==========
+16-QAM      10      13     3                1       11
+16-QAM      10      7      -3               -1      9
+16-QAM      5       4      -1               0       5
+16-QAM      -96     96     192              96      0
+16-QAM      96      -96    -192             -96     0
+16-QAM      95      -96    -191             -95     0
+4-QAM       32      -32    -64              -32     0
+4-QAM       -31     32     63               31      0
+4-QAM       31      -32    -63              -31     0
+==========  ======  =====  ===============  ======  ==========
+
+The soft value ``z`` of every row, and so the east port's format, keeps its
+definition. Its values in the second sweep differ from the base's, because the
+residuals that later rows combine were cancelled with the damped changes.
+
+Nothing else changes. Hard decision is never damped, the first sweep of every
+frame refreshes as in the base, and a one-sweep frame (``P`` above the
+two-sweep limit) is therefore unchanged. A row with ``E = 0`` is neither
+refreshed nor cancelled in any sweep. At one lane only frames of up to four taps
+get a second sweep at the reset value of ``SWEEP_CFG``.
+
+The lane takes the sweep index and ``x_old`` from the registers that already
+hold them at the refresh stage (``param_sweep``, ``old_i`` and ``old_q``) and
+the refresh type from ``soft_mode``, which is sampled at frame start.
+
+Cancellation saturation flag (``eco2``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.SATURATED`` (bit 8) is a sticky flag in the core clock domain. It is
+set by every cancel write of a residual whose I or Q part was clamped by
+``sat_16``, in any bank, any sweep and any frame. It rises one core cycle after
+the lane registers the clamped word (``can_write_data``), two cycles before
+the bank stores it. A result that
+lands exactly on 32,767 or -32,768 without a clamp does not set it. Writing 1 to
+bit 8 of STATUS clears it, writing 0 leaves it, and a set in the cycle of a
+clear wins, as for the other flags.
+
+The flag lives beside the other status flags in ``dfe_regs`` on ``clk``. A core
+reset clears it. An APB reset alone leaves it, as it leaves every core
+register, and accesses that complete without ``pslverr`` afterwards read the
+kept value. A read returns the flag as it stands in the core cycle after the
+one in which the synchronized request is first seen, so a saturation after that
+cycle shows in the next read.
+
+The lanes keep the saturation of each cancel write in ``write_saturated``,
+beside ``can_write_data``, and ``can_saturated`` qualifies it with
+``can_write_valid``. The base RTL already holds both, so ``eco2`` adds only the
+flag, its clear and its read path.

@@ -164,7 +164,18 @@ def refresh(value, soft, qam16):
     return 96
 
 
+def damp(old, soft):
+    """Move half-way from old toward soft, the half rounded toward old."""
+    change = soft - old
+    half = abs(change) // 2
+    return old + half if change >= 0 else old - half
+
+
 # Frame detection
+
+# Revisions: base, eco1 (damped soft refresh), eco2 (eco1 and the saturation flag)
+REVISIONS = ("base", "eco1", "eco2")
+
 
 @dataclass
 class Config:
@@ -172,6 +183,10 @@ class Config:
     qam16: bool = True
     guard: int = 0
     two_sweep_max: int = 8
+    revision: str = "base"
+
+    def damped(self):
+        return self.revision in ("eco1", "eco2")
 
 
 @dataclass
@@ -183,6 +198,11 @@ class FrameResult:
     symbols: list = field(default_factory=list)
     saturations: int = 0
     saturated_entries: int = 0
+    saturations_i: int = 0
+    saturations_q: int = 0
+    sweep_saturations: list = field(default_factory=lambda: [0, 0])
+    damped_changes: dict = field(default_factory=dict)
+    largest_change: int = 0
 
     def beats(self):
         return [beat for row in self.soft_values for beat in row_beats(row)]
@@ -211,7 +231,7 @@ def combine_row(residual, taps, coefs, row, column):
     return acc_i, acc_q
 
 
-def cancel_tap(residual, tap, coef, row, changes, result):
+def cancel_tap(residual, tap, coef, row, changes, result, sweep=0):
     coef_i, coef_q = coef
     target_row = residual[row + tap.delay]
     for column, (dx_i, dx_q) in enumerate(changes):
@@ -224,8 +244,29 @@ def cancel_tap(residual, tap, coef, row, changes, result):
             entry[part] = sat(exact, 16)
             if entry[part] != exact:
                 clamped += 1
+                if part == 0:
+                    result.saturations_i += 1
+                else:
+                    result.saturations_q += 1
         result.saturations += clamped
+        result.sweep_saturations[sweep] += clamped
         result.saturated_entries += clamped > 0
+
+
+def count_damped(result, change, limit):
+    """Sort an undamped change into the classes that the ECO 1 tests need."""
+    result.largest_change = max(result.largest_change, abs(change))
+    if change == 0:
+        kind = "zero"
+    elif abs(change) == 2 * limit:
+        kind = "full swing"
+    elif change == -1:
+        kind = "minus one"
+    elif change % 2:
+        kind = "odd negative" if change < 0 else "odd positive"
+    else:
+        kind = "even"
+    result.damped_changes[kind] = result.damped_changes.get(kind, 0) + 1
 
 
 def detect_row(table, taps, residual, symbols, row, first_sweep, config, result):
@@ -251,18 +292,26 @@ def detect_row(table, taps, residual, symbols, row, first_sweep, config, result)
         z = tuple(sat(x_old + sat(round_shift(a * inv, shift), 12), 12)
                   for x_old, a in zip(old, acc))
         new = tuple(refresh(part, config.soft, config.qam16) for part in z)
+
+        # Apply half the change of a soft refresh after the first sweep
+        if config.damped() and config.soft and not first_sweep:
+            for old_part, new_part in zip(old, new):
+                count_damped(result, new_part - old_part, 96 if config.qam16 else 32)
+            new = tuple(damp(old_part, new_part) for old_part, new_part in zip(old, new))
         symbols[row][column] = new
         soft_values.append(z)
         changes.append((new[0] - old[0], new[1] - old[1]))
 
     # Cancel tap by tap in descending delay
     for tap, coef in zip(inside, coefs):
-        cancel_tap(residual, tap, coef, row, changes, result)
+        cancel_tap(residual, tap, coef, row, changes, result, 0 if first_sweep else 1)
     return soft_values
 
 
 def detect_frame(table, samples, tap_words, config):
     """Detect one frame from its samples and the tap words as sent."""
+    if config.revision not in REVISIONS:
+        raise ValueError("unknown revision %s" % config.revision)
     taps = select_taps(tap_words)
     if not taps:
         raise ValueError("a tap list holds at least one word")

@@ -160,8 +160,49 @@ def backpressure():
                 "two 8-tap frames for output stalls")
 
 
+# Revision cases: damped soft refresh (eco1) and the saturation flag (eco2)
+
+def damp_qam16():
+    rng = random.Random(1401)
+    taps = frames.random_taps(rng, 4, max_delay=12, max_doppler=6)
+    rng.shuffle(taps)
+    return Case("damp_qam16", Config(soft=True, qam16=True, two_sweep_max=TWO_SWEEP_MAX, revision="eco1"),
+                [FrameSpec(seed=14000, taps=taps, noise_rms=0.25)],
+                "16-QAM soft, four taps, two sweeps with the second damped")
+
+
+def damp_qam4():
+    rng = random.Random(1501)
+    specs = []
+    for index in range(2):
+        taps = frames.random_taps(rng, 3, max_delay=10, max_doppler=5, first_delay=1)
+        rng.shuffle(taps)
+        specs.append(FrameSpec(seed=15000 + index, taps=taps, noise_rms=0.3))
+    return Case("damp_qam4", Config(soft=True, qam16=False, two_sweep_max=TWO_SWEEP_MAX, revision="eco1"), specs,
+                "4-QAM soft, three taps from delay 1, so row 63 has no energy, two frames back to back")
+
+
+def guard32_eco1():
+    case = guard32()
+    case.name = "guard32_eco1"
+    case.config.revision = "eco1"
+    case.purpose += ", second sweep damped"
+    return case
+
+
+def clamp_parts():
+    taps = [(0, 0, 27000, 25200), (2, 3, -26100, 27900), (5, -2, 24300, -27000)]
+    return Case("clamp_parts", Config(soft=False, qam16=True, two_sweep_max=TWO_SWEEP_MAX, revision="eco2"),
+                [FrameSpec(seed=seed, taps=taps, noise_rms=0.5) for seed in CLAMP_SEEDS],
+                "one clamp a frame: on I in sweep 1, on Q in sweep 1, on I in sweep 2, on Q in sweep 2, then none")
+
+
+# Frame seeds of clamp_parts in the order of its purpose, found by running the model over seeds 22000 to 22059
+CLAMP_SEEDS = [22002, 22021, 22004, 22053, 22005]
+
 CASES = [workload, qam4_hard_1tap, qam16_hard, qam4_soft, taps12, taps9, equal_delay,
-         guard32, edge_rows, no_zero_delay, saturate, too_long, backpressure]
+         guard32, edge_rows, no_zero_delay, saturate, too_long, backpressure,
+         damp_qam16, damp_qam4, guard32_eco1, clamp_parts]
 
 
 # File writers
@@ -207,10 +248,13 @@ def case_files(case, table):
     samples_lines = []
     taps_lines = []
     expect_lines = []
+    status_lines = []
     info = ["case %s: %s" % (case.name, case.purpose),
             "soft %d, qam16 %d, guard %d, two_sweep_max %d, frames %d"
             % (config.soft, config.qam16, config.guard, config.two_sweep_max, len(case.frames)),
             ""]
+    if config.revision != "base":
+        info.insert(2, "revision %s" % config.revision)
 
     for index, spec in enumerate(case.frames):
         channel = spec.taps[:MAX_TAPS]
@@ -237,8 +281,16 @@ def case_files(case, table):
                  "  saturated residual components %d (entries %d)"
                  % (result.saturations, result.saturated_entries),
                  "  hard-sliced output symbols differing from sent %d of %d"
-                 % (symbol_errors(result, sent, config), checked),
-                 ""]
+                 % (symbol_errors(result, sent, config), checked)]
+        if config.revision != "base":
+            info += ["  clamps on I %d, on Q %d, in sweep 1 %d, in sweep 2 %d"
+                     % (result.saturations_i, result.saturations_q, *result.sweep_saturations)]
+        if result.damped_changes:
+            info += ["  second-sweep soft changes before halving: %s, largest %d"
+                     % (", ".join("%s %d" % item for item in sorted(result.damped_changes.items())),
+                        result.largest_change)]
+        info += [""]
+        status_lines.append("%x" % int(result.saturations > 0))
         print("  %s frame %d: P %d, sweeps %d, saturations %d"
               % (case.name, index, len(result.taps), result.sweeps, result.saturations))
 
@@ -248,6 +300,7 @@ def case_files(case, table):
         case.name + ".taps.hex": taps_lines,
         case.name + ".expect.hex": expect_lines,
         case.name + ".info.txt": info,
+        case.name + ".status.hex": status_lines,
     }
 
 

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import frames
 import gen_cases
-from dfe_model import (COLUMNS, ROWS, Config, FrameResult, Tap, cancel_tap, decode_tap,
+from dfe_model import (COLUMNS, ROWS, Config, FrameResult, Tap, cancel_tap, damp, decode_tap,
                        detect_frame, encode_tap, phase_table, phasor, reciprocal,
                        row_beats, select_taps)
 
@@ -141,6 +141,68 @@ def test_saturation_count():
     _, samples, _ = frames.make_frame(spec.seed, spec.taps, True, noise_rms=spec.noise_rms)
     result = detect_frame(TABLE, samples, frames.tap_words(spec.taps), case.config)
     assert result.saturations > 0
+
+
+def case_results(case, revision=None):
+    config = case.config
+    if revision is not None:
+        config = Config(soft=config.soft, qam16=config.qam16, guard=config.guard,
+                        two_sweep_max=config.two_sweep_max, revision=revision)
+    results = []
+    for spec in case.frames:
+        _, samples, _ = frames.make_frame(spec.seed, spec.taps[:12], config.qam16, config.guard,
+                                          spec.noise_rms)
+        results.append(detect_frame(TABLE, samples, frames.tap_words(spec.taps), config))
+    return results
+
+
+def test_damp_worked_numbers():
+    # (x_old, soft estimate, x_new) as the specification's table gives them
+    cases = [(10, 13, 11), (10, 7, 9), (5, 4, 5), (-96, 96, 0), (96, -96, 0), (95, -96, 0),
+             (32, -32, 0), (-31, 32, 0), (31, -32, 0), (0, -3, -1), (0, 3, 1), (-5, -6, -5)]
+    for old, soft, expected in cases:
+        assert damp(old, soft) == expected, "damp(%d, %d) = %d" % (old, soft, damp(old, soft))
+    for old in range(-96, 97):
+        for soft in range(-96, 97):
+            new = damp(old, soft)
+            assert min(old, soft) <= new <= max(old, soft)
+            assert abs(new - old) == abs(soft - old) // 2
+
+
+def test_revisions_leave_other_cases():
+    changed = []
+    for make in gen_cases.CASES:
+        case = make()
+        if case.config.revision != "base":
+            continue
+        base = [result.beats() for result in case_results(case)]
+        for revision in ("eco1", "eco2"):
+            revised = [result.beats() for result in case_results(case, revision)]
+            if revised != base:
+                changed.append((case.name, revision))
+        soft_two_sweeps = case.config.soft and any(result.sweeps == 2 for result in case_results(case))
+        assert soft_two_sweeps == ((case.name, "eco1") in changed), case.name
+    assert changed == [("guard32", "eco1"), ("guard32", "eco2")], changed
+
+
+def test_damped_cases_exercise_rounding():
+    for make in (gen_cases.damp_qam16, gen_cases.damp_qam4, gen_cases.guard32_eco1):
+        case = make()
+        damped = case_results(case)
+        undamped = case_results(case, "base")
+        assert [r.beats() for r in damped] != [r.beats() for r in undamped], case.name
+        for result in damped:
+            for kind in ("odd negative", "odd positive", "even", "zero", "minus one"):
+                assert result.damped_changes.get(kind, 0) > 0, "%s lacks %s changes" % (case.name, kind)
+    for result in case_results(gen_cases.damp_qam4()):
+        assert result.soft_values[63] == [(0, 0)] * COLUMNS
+
+
+def test_clamp_parts():
+    results = case_results(gen_cases.clamp_parts())
+    counts = [(r.saturations_i, r.saturations_q, r.sweep_saturations[0], r.sweep_saturations[1])
+              for r in results]
+    assert counts == [(1, 0, 1, 0), (0, 1, 1, 0), (1, 0, 0, 1), (0, 1, 0, 1), (0, 0, 0, 0)], counts
 
 
 def test_committed_cases_current():
