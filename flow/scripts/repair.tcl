@@ -186,17 +186,25 @@ if {$::env(REPAIR_PASS) == 1} {
 }
 
 # Repair setup in the functional mode
-# scan_en and test_mode are held low, since their fan-out belongs to the shift mode's 40 ns.
+# scan_en and test_mode are held low, since their fan-out belongs to the shift mode's 40 ns. The second pass
+# repairs only what its extraction misses: on the first pass's database repair_timing stopped (RSZ-0074, a
+# global route to 1 of 4 pins) on a net that met its timing.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+set setup_slack [worst_slack -max]
+if {$::env(REPAIR_PASS) == 1 || $setup_slack < 0} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_progress "after setup repair"
+repair_progress "after setup repair, from [format %.3f $setup_slack] ns"
 
 # Repair hold with the test inputs free
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_progress "after hold repair"
+set hold_slack [worst_slack -min]
+if {$::env(REPAIR_PASS) == 1 || $hold_slack < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+repair_progress "after hold repair, from [format %.3f $hold_slack] ns"
 report_worst_slack -min
 
 # Legalize the new and resized cells only
