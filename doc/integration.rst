@@ -130,11 +130,11 @@ uses the Metal1 rails, Metal5 stripes and the TopMetal1 stripes, and the SRAMs
 are fed from Metal5 or from the TopMetal1 stripes that cross them.
 
 Static IR drop is limited to 3% of the supply on each rail, and the drops of
-the block and the chip add. The whole sign-off run on ``eco3`` read a drop
-inside the block of 0.10% on ``VSS`` (1.24 mV) and 0.08% on ``VDD``
-(1.02 mV). That figure assumes an ideal
+the block and the chip add. The whole sign-off run on the rebuilt base
+(``runs/2026-12-23-rebuild.rst``) read a drop inside the block of 0.083% on
+``VSS`` (0.99 mV) and 0.076% on ``VDD`` (0.91 mV). That figure assumes an ideal
 feed: every TopMetal1 supply pin of the block held at the supply voltage. Your
-grid therefore has 2.90% of the supply on ``VSS`` and 2.92% on ``VDD`` for its
+grid therefore has 2.91% of the supply on ``VSS`` and 2.92% on ``VDD`` for its
 own drop, measured up to the block's TopMetal1 pins. Feeding only some of the
 stripes raises the block's own drop above these figures, so check the drop of
 the chip and the block together when your feed is not every stripe.

@@ -25,6 +25,8 @@ Date        RTL         Change                                             Stage
 2026-12-23  ff431e7     repair stage on the second route; partial          repaired          -0.145    -0.39     +0.048     n/a       0    5.34 mm2, 51%
 2026-12-23  ff431e7     second repair round, well keep-outs; whole run     repaired          +0.116    0         +0.050     n/a       0    5.34 mm2, 51%
 2026-12-23  ff431e7     third repair round, capacitance edits; whole run   repaired          +0.114    0         +0.050     n/a       0    5.34 mm2, 51%
+2026-12-23  ff431e7     rebuild: corner keep-outs, SRAM registers, one     repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
+            (e6c9b5d)   repair stage; whole run with --record
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -43,11 +45,12 @@ The runs that decided something have a record of their own:
 * Second routed design, names kept (``2026-12-23-second-route.rst``)
 * Repair stage on the second routed design (``2026-12-23-repair-eco.rst``)
 * Repair rounds two and three, and the whole run on the last (``2026-12-23-repair-rounds.rst``)
+* Rebuild from a clean checkout with one repair stage (``2026-12-23-rebuild.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
 blue with their Metal4 supply bars, and the TopMetal1 straps in orange. The
-routed picture (``iapetus_dfe_routed.png``, from the third repair round) is
-drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/eco3
+routed picture (``iapetus_dfe_routed.png``, from the rebuild's repair stage) is
+drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/repair
 PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
 filler cells and the blue Metal4 holds signal wires as well.

@@ -10,37 +10,38 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-Figures below come from the repaired routed design that the committed flow
-makes: RTL commit ff431e7, flow commit 569a18a (three repair rounds after the
-final stage, `eco3` the last), and one whole `signoff run
-signoff/iapetus_dfe.toml --record` on its GDS in both modes at the slow,
-typical and fast corners (run record `runs/2026-12-23-repair-rounds.rst`),
-unless a row says otherwise. That run ends in **SIGNOFF PASS**
+Figures below come from the rebuild of the base design from a clean checkout
+(commit e6c9b5d, repair stage mended at d9e909c), with the floorplan's corner
+keep-outs, one register set for each SRAM and one repair stage after the
+final stage, and from the whole `signoff run signoff/iapetus_dfe.toml` on its
+GDS in both modes at the slow, typical and fast corners with `--record`
+(run record `runs/2026-12-23-rebuild.rst`), unless a row says otherwise. That run ends in **SIGNOFF PASS**
 (29 checks passed, none pending), and the project's own scripts pass on the
-same database. The requirements call the design signed off once `make
-signoff` gives this from a clean checkout in one piece, which has not been run
-yet (see Status).
+same database. The rebuild did not run in one piece: the
+repair stage's second pass stopped and was mended and rerun before the
+sign-off run. The design is therefore not yet signed off by the
+requirements' definition (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.114 ns, typical +1.520 ns, fast +1.975 ns; TNS 0 | eco3, sign-off |
-| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.54 ns, typical +26.63 ns, fast +27.83 ns; TNS 0 | same |
-| Hold, func and shift | >= 0 at every corner | fast +0.050 ns, typical +0.092 ns, slow +0.116 ns, both modes | same |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.088 ns, typical +1.414 ns, fast +1.910 ns; TNS 0 (eco3: slow +0.114 ns) | rebuild, sign-off |
+| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +23.15 ns, typical +25.81 ns, fast +27.29 ns | same |
+| Hold, func and shift | >= 0 at every corner | fast +0.042 ns, typical +0.093 ns, slow +0.107 ns, both modes (eco3: fast +0.050 ns) | same |
 | 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep) | bench workload run |
 | Lanes | 1 to 2 | 1 (see below) | trial synthesis |
-| Synthesized cells | about 33,000; ceiling 66,000 | 124,020 from Yosys; 59,277 logic cells without ABC buffers and ties; 11,331 flip-flops | flow synthesis of ff431e7, sign-off `size` |
-| Core and die | 46% start, 1.5:1 | core 2,829 x 1,886 um (5.34 mm2), die 2,849 x 1,909 um | floorplan |
-| Utilization | 42 to 56% | 45.8% of the core at the floorplan (netlist cells and macros); 51.1% final (1.542 mm2 of cells and 1.182 mm2 of macros, fill aside) | floorplan derivation in `flow/config.mk`; eco3, sign-off |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair round | base route and eco to eco3 |
-| Antennas | 0 | 0 | eco3, sign-off |
-| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items, 750,124 instances compared (SRAMs as the kit's black boxes) | eco3, sign-off |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | eco3, sign-off |
-| Power, workload at 115 MHz | | 102.9 mW (typical corner, activity of the workload run) | eco3, sign-off |
-| Static IR drop per rail | 3% | VSS 0.10% (1.24 mV), VDD 0.08% (1.02 mV), fed over the 40 TopMetal1 pins of each rail | eco3, sign-off |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | eco3, sign-off |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,331 of 11,331 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | `make scan-shift`, `four-state`, `four-state-final` on eco3 |
+| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | rebuild, sign-off `size` |
+| Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | floorplan |
+| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan (netlist cells and macros); 47.4% placed; 51.9% final (1.589 mm2 of cells and 1.182 mm2 of macros, fill aside) | floorplan, `check-floorplan`, rebuild sign-off |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | rebuild |
+| Antennas | 0 | 0 | rebuild, sign-off |
+| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | rebuild, sign-off |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | rebuild, sign-off |
+| Power, workload at 115 MHz | | 105.3 mW (typical corner, activity of the workload run) | rebuild, sign-off |
+| Static IR drop per rail | 3% | VSS 0.083% (0.99 mV), VDD 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | rebuild, sign-off |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | rebuild, sign-off |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | `make signoff` on the rebuild |
 
 ## Lane count
 
@@ -67,49 +68,54 @@ Closed:
 - Full RTL at size, pipelined for 8.696 ns, frozen (see below); the top-level
   testbench passes all 12 runs; coverage and mutants pass in sign-off and run
   in CI.
-- Constraints by mode, designed floorplan, pins, power grid, 16 scan chains
-  stitched by placement, clock tree with the SRAM clocks on an early tap
-  (review finding R9), routing with no overflow and no router violation,
-  antenna repair, GDS.
-- Three repair rounds on the routed database as flow stages (`make eco`,
-  `eco2`, `eco3`): slew, capacitance, fanout, setup and hold repair with the
-  extracted parasitics of each corner, well keep-outs at the SRAM pin-edge
-  corners (the `NW.b1` markers of the first GDS), and sizing of the last pins
-  over their capacitance limit.
-- A whole sign-off run in both modes on the GDS of `eco3` with SIGNOFF PASS:
-  lock, design, size, structure, bench, coverage, mutants, gatesim, crossings,
-  equiv, rtl, placement, macros, grid, routing, antenna, parasitics, corners,
-  slack, clocks, electrical, sdc, constrained, exceptions, power, ir, lvs,
-  drc and goals; `runs/signoff.csv` recorded from it.
-- Own checks on the final netlist: scan shift through all 16 chains with
-  every SRAM enable held low (`make scan-shift`, seen to fail on a swapped
-  link, a cut link and an enable tied high with `make scan-shift-broken`) and
-  the four-state reset check (`make four-state`, `make four-state-final`).
+- Constraints by mode, designed floorplan with well keep-outs at both ends of
+  every SRAM pin edge, pins, power grid, 16 scan chains stitched by
+  placement, clock tree with the SRAM clocks on an early tap (review finding
+  R9), routing with no overflow and no router violation, antenna repair, GDS.
+- One register set for each SRAM: no macro shares an address, enable or data
+  register with another (`scripts/macro_inputs.tcl`).
+- One repair stage after the final stage (`make repair`), from sign-off's
+  parasitics, with a second pass only where its own extraction shows a miss.
+- Rebuild from a clean checkout to GDS, and a whole sign-off run on it,
+  SIGNOFF PASS with 29 checks passed and none pending (`runs/2026-12-23-rebuild.rst`); the own checks pass on the
+  same database: `four-state`, `four-state-final`, `check-floorplan` (8 of 8)
+  and `scan-shift` (16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs
+  with their enables held low).
+- Hand-off views of a routed variant (`make views`, `make check-views`).
+- ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
+  patches in `eco/`, with their benches passing (`make eco-bench`).
 
 Open:
-- `make signoff` has not been run in one piece from a clean checkout. Its
-  stages were run from clean work trees (synthesis to GDS on the second
-  route; the rounds `eco` and `eco2` rebuilt from commit 569a18a into a
-  separate folder gave the same netlist and DEF as the cached ones) and its
-  own checks and the command separately. A clean rebuild takes about 7 hours on this
-  machine.
+- `make signoff` has not run in one piece. The rebuild started at e6c9b5d
+  stopped in the repair stage's second pass (RSZ-0074 inside `repair_timing`),
+  which was mended at d9e909c and rerun by hand; the command's own sign-off
+  run was then ended by the out-of-memory killer with a second sign-off run
+  and an ECO run beside it, after every check that it had finished had
+  passed. The figures come from the second run, `signoff run --record`, on
+  the same database. The design is signed off only after one clean run.
+- The rebuild took about 5 h 25 min to the end of sign-off on 10 threads,
+  over the aim of 5 hours; detailed routing and its antenna rounds are most of
+  it.
+- Setup at the slow corner and hold at the fast one came out below the
+  three repair rounds' figures (see the table); the worst paths have not yet
+  been read and mended at their cause.
+- The SRAM input registers are each macro's own but are not held beside the
+  pins: the longest stand up to 1.15 mm away.
+- The ECO flow stages, the revisions' sign-off and their hand-off views are
+  not yet landed.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
   release of over 10,000 cells leaves them out); on the first GDS two of their
   six parts had not finished after 2 h 20 min, and the four that finished
   found nothing. Density rules are not checked, since no metal fill is
   inserted.
 - Four mutants survive; `tb/README.rst` gives, for each one, why no port-level
-  test can catch it. The hold of the SRAM enables in scan mode is covered on
+  test can catch it. The hold of the SRAM enables in scan mode is checked on
   the netlist by `make scan-shift`, not by a testbench run.
-- The IR drop is read with the supply fed over all TopMetal1 pins, since the
-  package's bumps are not known; a real feed pattern will read higher.
-- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.54 mm2 routed), so the
-  core is 5.34 mm2 instead of about 4.0 mm2.
-- Synthesis merges equal registers across the SRAM wrappers' input stages, so
-  some banks share address and data registers over long nets.
-- The floorplan itself still lets cells into the row ends beside the SRAM
-  pin-edge corners; the keep-outs are placed by the second repair round, so a
-  new floorplan should cut those rows instead.
+- The IR drop is read with an ideal feed over every TopMetal1 supply pin;
+  `doc/integration.rst` states that feed and the share of the 3% that the
+  block leaves to the chip. No run with a chip-level feed pattern was made.
+- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.59 mm2 routed), so
+  the core is 5.34 mm2 instead of about 4.0 mm2.
 
 ## RTL freeze
 
@@ -133,22 +139,25 @@ lock,design,bench,mutants,coverage`. The layout part runs the flow through
 global placement, then side by side its constraint, macro and supply checks,
 `signoff run --early` on the globally placed database, and the floorplan and
 scan check `scripts/check_floorplan.tcl` on a legalized copy of that placement.
-Two runs from a fresh clone with an empty `HOME` took 755 s and 974 s on this
-machine (15 cores, the second under load from other flows), within the aim of
-20 minutes.
+Runs from a fresh clone with an empty `HOME` took 755 s, 974 s and, at
+commit e6c9b5d beside a rebuild of the flow, 744 s on this machine (15 cores),
+within the aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
 | `make model-test`, `make cases` | model self-test; regenerate `tests/cases/` |
 | `make bench` | Verilator build and the 12 testbench runs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/flow` |
-| `make eco`, `eco2`, `eco3` | repair rounds on the routed database, each into its own variant; `eco3` is the database that sign-off reads |
+| `make repair` | repair stage on the routed database, into the variant `repair`, which sign-off reads; a second pass only on a miss of its own extraction |
+| `make views`, `check-views`, `check-views-broken` | hand-off views of routed variants into `build/views/`, their check, and the check on a damaged copy, which must fail |
+| `make eco-copy`, `eco-bench`, `eco-observable`, `eco-base-runs` | patched copy of a revision (`VARIANT=eco1` or `eco2`), its bench, its new runs failing on the base RTL, and the base runs that still pass on it |
 | `make flow-ci` | flow through global placement and its checks |
 | `make check-floorplan` | placed design against floorplan and scan targets |
 | `make four-state`, `four-state-final` | Icarus four-state reset check on the synthesized and the final netlist |
 | `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) and require every SRAM memory enable to stay low at each clock edge of its port |
 | `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, or one SRAM enable tied high (`SCAN_SHIFT_BREAK=swap`, `cut` or `enable`), which must fail |
-| `make signoff` | every stage to GDS and the repair rounds, own checks, then the whole sign-off run |
+| `make signoff` | every stage to GDS and the repair stage, then the own checks beside the whole sign-off run; stage times in `build/flow/stage_times.txt` |
+| `make release` | the sign-off run with the release bars |
 
 `build/` holds every result and is not committed. Tools: the machine's
 `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys
