@@ -172,7 +172,17 @@ IR drop VSS / VDD                         0.10% / 0.08%       0.083% / 0.076%
 Setup lost 26 ps and hold 8 ps against the three rounds. The second pass now
 leaves a met check alone, so the hold margin of 0.05 ns that the first pass
 aimed at ended at 0.042 ns, and the worst setup paths have not been read yet.
-That is the first work of the next run, together with the stage time. The
-release run (``signoff run --release``) on this database is recorded in the
-run table once it has ended.
+That is the first work of the next run, together with the stage time.
+
+The release bars were then applied to the same database once, after the
+record had been written (``signoff run signoff/iapetus_dfe.toml --release``,
+2,317 s for its DRC):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS iapetus_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` from a fresh clone of 55b8c40 with an empty ``HOME``) passed in
+942 s.
 

@@ -16,8 +16,9 @@ keep-outs, one register set for each SRAM and one repair stage after the
 final stage, and from the whole `signoff run signoff/iapetus_dfe.toml` on its
 GDS in both modes at the slow, typical and fast corners with `--record`
 (run record `runs/2026-12-23-rebuild.rst`), unless a row says otherwise. That run ends in **SIGNOFF PASS**
-(29 checks passed, none pending), and the project's own scripts pass on the
-same database. The rebuild did not run in one piece: the
+(29 checks passed, none pending), a run with the release bars on the same
+database ends in SIGNOFF PASS too (30 checks), and the project's own scripts
+pass on it. The rebuild did not run in one piece: the
 repair stage's second pass stopped and was mended and rerun before the
 sign-off run. The design is therefore not yet signed off by the
 requirements' definition (see Status).
@@ -139,9 +140,9 @@ lock,design,bench,mutants,coverage`. The layout part runs the flow through
 global placement, then side by side its constraint, macro and supply checks,
 `signoff run --early` on the globally placed database, and the floorplan and
 scan check `scripts/check_floorplan.tcl` on a legalized copy of that placement.
-Runs from a fresh clone with an empty `HOME` took 755 s, 974 s and, at
-commit e6c9b5d beside a rebuild of the flow, 744 s on this machine (15 cores),
-within the aim of 20 minutes.
+Runs from a fresh clone with an empty `HOME` took 755 s, 974 s and, beside
+other flows, 744 s (commit e6c9b5d) and 942 s (commit 55b8c40) on this machine
+(15 cores), within the aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
