@@ -4,7 +4,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
