@@ -88,19 +88,21 @@ and ``pclk`` carry the block's clock insertion delay as minimum and maximum
 clock tree paths. ``VDD`` and ``VSS`` are pg pins.
 
 The clock arrival inside the block is large, so balance your clock tree
-against it. The figures below are from ``make views VIEWS_VARIANTS=eco3`` on the
-database of the third repair round, ``eco3``. The registers' mean is the point
-that the port budgets count from.
+against it. The figures below are from ``make views VIEWS_VARIANTS=repair``
+on the base's signed-off database (the one-piece run at commit 2ba8800). The
+earliest and latest sinks are the minimum and maximum clock tree paths of
+each corner's timing model, and the registers' mean is the point that the
+port budgets count from.
 
 =====================  ==============  ==============  ==============
 ``clk`` arrival        slow            typical         fast
 =====================  ==============  ==============  ==============
-earliest sink          1.025 ns        0.724 ns        0.541 ns
-latest sink            2.869 ns        1.845 ns        1.283 ns
-registers' mean        2.672 ns        1.710 ns        1.180 ns
+earliest sink          1.269 ns        0.882 ns        0.650 ns
+latest sink            2.848 ns        1.829 ns        1.273 ns
+registers' mean        2.723 ns        1.741 ns        1.201 ns
 =====================  ==============  ==============  ==============
 
-``pclk`` arrives at its registers after 0.26 to 0.27 ns at the slow corner.
+``pclk`` arrives at its registers after 0.26 to 0.28 ns at the slow corner.
 
 Netlist, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,8 +208,8 @@ north  ``pclk``, ``presetn``, APB3                                  x = 1,077.0 
 south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``        x = 1,123.1 to 1,186.5 um
 =====  ===========================================================  =========================================
 
-The positions are those of ``eco3``, and the abstract gives the exact shape of
-every pin.
+The positions are those of the base's database, which the revisions keep,
+and the abstract gives the exact shape of every pin.
 
 Software sequence
 -----------------
@@ -247,9 +249,9 @@ Scan
 ----
 
 Every flip-flop is on one of 16 scan chains, from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 14 hold the core flip-flops on ``clk`` (749 or
-750 each in ``eco3``), and chain 15 holds the flip-flops of the APB domain on
-``pclk`` (86 in ``eco3``), so no chain crosses clocks. The chains are stitched by placement, and the
+``scan_out[n]``. Chains 0 to 14 hold the core flip-flops on ``clk`` (763 or
+764 each in the base), and chain 15 holds the flip-flops of the APB domain on
+``pclk`` (86), so no chain crosses clocks. The chains are stitched by placement, and the
 delivered netlist gives their order.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and run both clocks at up to

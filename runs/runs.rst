@@ -27,6 +27,8 @@ Date        RTL         Change                                             Stage
 2026-12-23  ff431e7     third repair round, capacitance edits; whole run   repaired          +0.114    0         +0.050     n/a       0    5.34 mm2, 51%
 2026-12-23  ff431e7     rebuild: corner keep-outs, SRAM registers, one     repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
             (e6c9b5d)   repair stage; whole run with --record
+2026-12-24  ff431e7     one-piece make signoff from a fresh clone,        repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
+            (2ba8800)   12 threads, 2 h 11 min; SIGNOFF PASS
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -46,6 +48,7 @@ The runs that decided something have a record of their own:
 * Repair stage on the second routed design (``2026-12-23-repair-eco.rst``)
 * Repair rounds two and three, and the whole run on the last (``2026-12-23-repair-rounds.rst``)
 * Rebuild from a clean checkout with one repair stage (``2026-12-23-rebuild.rst``)
+* One-piece rebuild of the base design (``2026-12-24-one-piece.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

@@ -10,39 +10,36 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-Figures below come from the rebuild of the base design from a clean checkout
-(commit e6c9b5d, repair stage mended at d9e909c), with the floorplan's corner
-keep-outs, one register set for each SRAM and one repair stage after the
-final stage, and from the whole `signoff run signoff/iapetus_dfe.toml` on its
-GDS in both modes at the slow, typical and fast corners with `--record`
-(run record `runs/2026-12-23-rebuild.rst`), unless a row says otherwise. That run ends in **SIGNOFF PASS**
-(29 checks passed, none pending), a run with the release bars on the same
-database ends in SIGNOFF PASS too (30 checks), and the project's own scripts
-pass on it. The rebuild did not run in one piece: the
-repair stage's second pass stopped and was mended and rerun before the
-sign-off run. The design is therefore not yet signed off by the
-requirements' definition (see Status).
+The figures below come from the one-piece run of `make signoff` on a fresh
+clone of commit 2ba8800 (run record `runs/2026-12-24-one-piece.rst`): every
+stage to the repaired GDS, the project's own scripts and the whole
+`signoff run signoff/iapetus_dfe.toml` in both modes at the slow, typical and
+fast corners, in 2 h 11 min on 12 threads. That run ends in **SIGNOFF PASS**
+(30 checks passed, none pending) with every own script passing, so the base
+design is signed off. The revisions `eco1` and `eco2` are not yet signed off
+(see Status).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base, one-piece run (2ba8800) | `eco2` |
 |---|---|---|---|
-| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.088 ns, typical +1.414 ns, fast +1.910 ns; TNS 0 (eco3: slow +0.114 ns) | rebuild, sign-off |
-| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +23.15 ns, typical +25.81 ns, fast +27.29 ns | same |
-| Hold, func and shift | >= 0 at every corner | fast +0.042 ns, typical +0.093 ns, slow +0.107 ns, both modes (eco3: fast +0.050 ns) | same |
-| 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep) | bench workload run |
-| Lanes | 1 to 2 | 1 (see below) | trial synthesis |
-| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | rebuild, sign-off `size` |
-| Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | floorplan |
-| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan (netlist cells and macros); 47.4% placed; 51.9% final (1.589 mm2 of cells and 1.182 mm2 of macros, fill aside) | floorplan, `check-floorplan`, rebuild sign-off |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | rebuild |
-| Antennas | 0 | 0 | rebuild, sign-off |
-| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | rebuild, sign-off |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | rebuild, sign-off |
-| Power, workload at 115 MHz | | 105.3 mW (typical corner, activity of the workload run) | rebuild, sign-off |
-| Static IR drop per rail | 3% | VSS 0.083% (0.99 mV), VDD 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | rebuild, sign-off |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | rebuild, sign-off |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | `make signoff` on the rebuild |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.088 ns, typical +1.414 ns, fast +1.910 ns; TNS 0 (`eco3` of the three repair rounds: slow +0.114 ns) | not yet measured |
+| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +23.15 ns, typical +25.81 ns, fast +27.29 ns | not yet measured |
+| Hold, func and shift | >= 0 at every corner | fast +0.042 ns, typical +0.093 ns, slow +0.107 ns, both modes (`eco3`: fast +0.050 ns) | not yet measured |
+| 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged by the ECOs (bench of each revision) |
+| Lanes | 1 to 2 | 1 (see below) | 1 |
+| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | not yet measured |
+| Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | same outline (frozen) |
+| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 47.4% placed; 51.9% final (1.589 mm2 of cells and 1.182 mm2 of macros, fill aside) | not yet measured |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | not yet measured |
+| Antennas | 0 | 0 | not yet measured |
+| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | not yet measured |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | not yet measured |
+| Power, workload at 115 MHz | | 105.3 mW (typical corner, activity of the workload run) | not yet measured |
+| Static IR drop per rail | 3% | VSS 0.083% (0.99 mV), VDD 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | not yet measured |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench 12 of 12 (`make eco-bench VARIANT=eco2`) |
+| ECO size | at most 400 cells added or moved per ECO | none | not yet measured |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | not yet measured |
 
 ## Lane count
 
@@ -77,29 +74,23 @@ Closed:
   register with another (`scripts/macro_inputs.tcl`).
 - One repair stage after the final stage (`make repair`), from sign-off's
   parasitics, with a second pass only where its own extraction shows a miss.
-- Rebuild from a clean checkout to GDS, and a whole sign-off run on it,
-  SIGNOFF PASS with 29 checks passed and none pending (`runs/2026-12-23-rebuild.rst`); the own checks pass on the
-  same database: `four-state`, `four-state-final`, `check-floorplan` (8 of 8)
-  and `scan-shift` (16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs
-  with their enables held low).
+- `make signoff` in one piece from a fresh clone with an empty `build/`
+  (commit 2ba8800, 2 h 11 min on 12 threads): every stage, the repair stage,
+  SIGNOFF PASS with 30 checks passed and none pending, and the own checks
+  passing beside it: `four-state`, `four-state-final`, `check-floorplan` (8
+  of 8) and `scan-shift` (16 chains, 11,534 of 11,534 flip-flops, 13 of 13
+  SRAMs with their enables held low) (`runs/2026-12-24-one-piece.rst`).
 - Hand-off views of a routed variant (`make views`, `make check-views`).
 - ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
   patches in `eco/`, with their benches passing (`make eco-bench`).
 
 Open:
-- `make signoff` has not run in one piece. The rebuild started at e6c9b5d
-  stopped in the repair stage's second pass (RSZ-0074 inside `repair_timing`),
-  which was mended at d9e909c and rerun by hand; the command's own sign-off
-  run was then ended by the out-of-memory killer with a second sign-off run
-  and an ECO run beside it, after every check that it had finished had
-  passed. The figures come from the second run, `signoff run --record`, on
-  the same database. The design is signed off only after one clean run.
-- The rebuild took about 5 h 25 min to the end of sign-off on 10 threads,
-  over the aim of 5 hours; detailed routing and its antenna rounds are most of
-  it.
-- Setup at the slow corner and hold at the fast one came out below the
-  three repair rounds' figures (see the table); the worst paths have not yet
-  been read and mended at their cause.
+- Setup at the slow corner (+0.088 ns) and hold at the fast one (+0.042 ns)
+  are 26 ps and 8 ps below the three chained repair rounds of `eco3`. The
+  worst setup paths are the tap table's sort selects, each behind four
+  fanout trees of small buffers, with placement that is not timing-driven
+  (`runs/2026-12-24-one-piece.rst`); a timing-driven placement trial is not
+  yet through routing.
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The ECO flow stages, the revisions' sign-off and their hand-off views are
