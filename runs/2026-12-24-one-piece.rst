@@ -124,9 +124,18 @@ Hold is 8 ps under the 0.05 ns margin that the repair stage aims at: its
 buffers are judged before they are routed, and the second pass leaves a met
 check alone.
 
-Release run
------------
+Record and release runs
+-----------------------
 
-The record and the release bars are applied to the same database in runs of
-their own after this one (``signoff run signoff/iapetus_dfe.toml --record``,
-then ``--release``); their lines are added here when they have finished.
+On the same database, ``signoff run signoff/iapetus_dfe.toml --record`` then
+wrote ``runs/signoff.csv``, which came out byte for byte as committed, since
+every figure equals the rebuild's. The release bars were applied after it
+(``--release``, out ``build/signoff/release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS iapetus_dfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS iapetus_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The two runs took 33 and 21 minutes beside the development runs.
