@@ -138,4 +138,4 @@ every figure equals the rebuild's. The release bars were applied after it
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS iapetus_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The two runs took 33 and 21 minutes beside the development runs.
+The two runs took about 27 and 29 minutes beside the development runs.
