@@ -68,9 +68,6 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.5
-
-# Place for timing, so that each wide select's buffer tree stays together. Without it the tap table's sort
-# selects ended 0.2 ns short at the final stage and 26 ps under the earlier margin after repair.
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_detail_place.tcl
