@@ -114,7 +114,7 @@ final: $(FLOW_RESULTS)/6_final.odb
 # and GDS. It reads the final stage's 6_final.spef for every corner, with the capacitance scaled as sign-off's
 # corners take it (max RC at slow, min RC at fast; repair.mk), so it starts from sign-off's parasitics. The
 # repaired database is then checked on its own extraction, scaled the same way. Only where a pin is still over
-# its capacitance limit, or setup or hold is missed, does a second pass run from the first pass's result, with
+# its capacitance or slew limit, or setup or hold is missed, does a second pass run from the first pass's result, with
 # timing repair and the capacitance edits but no repair_design.
 REPAIR_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_capacitance.tcl \
     $(FLOW_SCRIPTS)/repair_check.tcl
@@ -152,7 +152,7 @@ define repair_pass
 endef
 
 # Check one pass's result: $(1) pass number
-# The check writes the number of capacitance pins and timing checks that miss, and no number when it fails.
+# The check writes the number of capacitance and slew pins and timing checks that miss, and no number when it fails.
 define repair_check
 	@rm -f $(REPAIR_LOGS)/6_repair$(1)_check.count
 	REPAIR_CHECK_DB=$(REPAIR_RESULTS)/6_final.odb REPAIR_PARASITICS=$(REPAIR_PARASITICS_DIR)/check$(1) \
@@ -171,9 +171,9 @@ $(REPAIR_RESULTS)/6_final.odb: $(FLOW_STAMPS)/repair.sha $(FLOW_RESULTS)/6_final
 	$(call repair_pass,$(FLOW_RESULTS)/6_final.odb,$(REPAIR_PARASITICS_DIR)/pass1,1)
 	$(call repair_check,1)
 	@if [ "$$(cat $(REPAIR_LOGS)/6_repair1_check.count)" = 0 ]; then \
-	    echo "flow: repair pass 1 left no capacitance or timing miss"; \
+	    echo "flow: repair pass 1 left no capacitance, slew or timing miss"; \
 	else \
-	    echo "flow: $$(cat $(REPAIR_LOGS)/6_repair1_check.count) capacitance or timing misses after pass 1, running pass 2"; \
+	    echo "flow: $$(cat $(REPAIR_LOGS)/6_repair1_check.count) capacitance, slew or timing misses after pass 1, running pass 2"; \
 	    cp $(REPAIR_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_pass1.odb && \
 	    $(MAKE) --no-print-directory repair-pass2 FLOW_WORK=$(FLOW_WORK) NUM_CORES=$(NUM_CORES); \
 	fi
@@ -186,7 +186,7 @@ $(REPAIR_RESULTS)/6_final.odb: $(FLOW_STAMPS)/repair.sha $(FLOW_RESULTS)/6_final
 repair-pass2:
 	$(call repair_pass,$(REPAIR_RESULTS)/6_pass1.odb,$(REPAIR_PARASITICS_DIR)/check1,2)
 	$(call repair_check,2)
-	@echo "flow: $$(cat $(REPAIR_LOGS)/6_repair2_check.count) capacitance or timing misses after pass 2, left to sign-off"
+	@echo "flow: $$(cat $(REPAIR_LOGS)/6_repair2_check.count) capacitance, slew or timing misses after pass 2, left to sign-off"
 
 .PHONY: repair
 repair: $(REPAIR_RESULTS)/6_final.odb

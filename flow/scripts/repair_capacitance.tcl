@@ -1,4 +1,4 @@
-# Capacitance misses left by the resizer
+# Capacitance and slew misses left by the resizer
 #
 # repair_design judges a net by its own wire estimate, which reads lower than
 # the extraction on a long route, so a few pins stay over their limit with the
@@ -6,7 +6,8 @@
 # locked, this mends each pin still over its limit at any corner: a cell is
 # sized up one step, and an SRAM output, whose limit is 64 fF, gets its buffer
 # and that buffer's diode moved to the outer edge of the pin channel, in front
-# of the pin. The moved and resized cells are freed for the legalization that
+# of the pin. A load over its slew limit gets its net's driver sized up two
+# steps. The moved and resized cells are freed for the legalization that
 # follows, and their nets are routed again.
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -92,4 +93,61 @@ foreach pin $violators {
     $inst setPlacementStatus PLACED
     $inst swapMaster $stronger
     utl::info FLW 976 "$pin: [$inst getName] sized from [$master getName] to [$stronger getName]"
+}
+
+# List the loads over their slew limit
+# An SRAM input far from its register is judged at the slow view's 0.5952 ns, which repair_design, checking
+# the typical view's limit at the typical corner, can leave over.
+set report_file [file join $::env(OBJECTS_DIR) eco_slew_violators.rpt]
+report_check_types -max_slew -violators > $report_file
+set report [open $report_file]
+set slow_loads {}
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend slow_loads $pin
+    }
+}
+close $report
+utl::info FLW 960 "[llength $slow_loads] pins over their slew limit"
+
+# Size each such net's driver up two steps
+set sized_drivers {}
+foreach pin $slow_loads {
+    set separator [string last / $pin]
+    set inst [eco_find_inst $block [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 961 "No instance for the pin $pin."
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 962 "No net on the pin $pin."
+    }
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [lsearch -exact $sized_drivers $driver] >= 0} {
+        continue
+    }
+    set master [$driver getMaster]
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family strength]} {
+        utl::error FLW 974 "No drive strength in [$master getName] for the pin $pin."
+    }
+    set stronger "NULL"
+    for {set next [expr {$strength * 4}]} {$next >= $strength * 2} {set next [expr {$next / 2}]} {
+        if {$next <= 16 && [set candidate [[ord::get_db] findMaster $family$next]] ne "NULL"} {
+            set stronger $candidate
+            break
+        }
+    }
+    if {$stronger eq "NULL"} {
+        utl::warn FLW 963 "No stronger cell than [$master getName] for the slew of $pin."
+        continue
+    }
+    $driver setPlacementStatus PLACED
+    $driver swapMaster $stronger
+    lappend sized_drivers $driver
+    utl::info FLW 964 "$pin: driver [$driver getName] sized from [$master getName] to [$stronger getName]"
 }

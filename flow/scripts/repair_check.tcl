@@ -22,7 +22,7 @@ foreach corner $corners {
 }
 
 # Count the pins over their limits
-# A capacitance miss calls for a second pass, whose edits size the driver up. A slew miss is reported only.
+# A capacitance or slew miss calls for a second pass, whose edits size the driver up.
 set counts {}
 foreach check {max_slew max_capacitance} {
     set report_file $::env(REPAIR_CHECK_REPORT).$check
@@ -49,5 +49,5 @@ puts "repair-check: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, 
 
 # Leave the count of misses for the flow, which runs a second pass on any
 set status [open $::env(REPAIR_CHECK_STATUS) w]
-puts $status [expr {[dict get $counts max_capacitance] + $timing_misses}]
+puts $status [expr {[dict get $counts max_capacitance] + [dict get $counts max_slew] + $timing_misses}]
 close $status
