@@ -74,34 +74,97 @@ $(CI_LEGALIZED_ODB): $(GLOBAL_PLACED_ODB) flow/scripts/ci_legalize.tcl
 ci-check-floorplan: $(CI_LEGALIZED_ODB)
 	CHECK_DB=$(CI_LEGALIZED_ODB) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Rebuild every level to GDS and sign it off
-# The own checks run beside the command, each into its own log, and every one runs even when another fails.
-SIGNOFF_OWN_CHECKS := four-state four-state-final check-floorplan scan-shift
+# Rebuild every level to GDS, with both revisions, and sign each off
+# The base's sign-off starts when the repair stage ends, beside the ECO rounds, and each revision's sign-off
+# when its round ends, so that the three runs overlap. Each variant's own checks run beside its sign-off run,
+# each into its own log, and every one runs even when another fails.
+SIGNOFF_VARIANTS := base eco1 eco2
 SIGNOFF_LOGS := build/signoff_logs
-signoff: repair
-	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
+SIGNOFF_CONFIG_base := $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_eco1 := signoff/iapetus_dfe_eco1.toml
+SIGNOFF_CONFIG_eco2 := signoff/iapetus_dfe_eco2.toml
+SIGNOFF_RESULTS_base = $(FINAL_RESULTS)
+SIGNOFF_RESULTS_eco1 = $(call ECO_RESULTS,eco1)
+SIGNOFF_RESULTS_eco2 = $(call ECO_RESULTS,eco2)
+SIGNOFF_SYNTH_base = $(FLOW_RESULTS)/1_2_yosys.v
+SIGNOFF_SYNTH_eco1 = $(call ECO_RESULTS,eco1_synth)/1_2_yosys.v
+SIGNOFF_SYNTH_eco2 = $(call ECO_RESULTS,eco2_synth)/1_2_yosys.v
+SIGNOFF_VARIANT ?= base
+SIGNOFF_OWN_CHECKS = four-state four-state-final scan-shift $(if $(filter base,$(SIGNOFF_VARIANT)),check-floorplan)
+SIGNOFF_OWN_ARGS_four-state = FOUR_STATE_NETLIST=$(SIGNOFF_SYNTH_$(SIGNOFF_VARIANT)) \
+    FOUR_STATE_BUILD=build/four_state/$(SIGNOFF_VARIANT)
+SIGNOFF_OWN_ARGS_four-state-final = FOUR_STATE_FINAL_NETLIST=$(SIGNOFF_RESULTS_$(SIGNOFF_VARIANT))/6_final.v \
+    FOUR_STATE_FINAL_BUILD=build/four_state_final/$(SIGNOFF_VARIANT)
+SIGNOFF_OWN_ARGS_scan-shift = SCAN_SHIFT_NETLIST=$(SIGNOFF_RESULTS_$(SIGNOFF_VARIANT))/6_final.v \
+    SCAN_SHIFT_WORK=$(SCAN_SHIFT_BUILD)/$(SIGNOFF_VARIANT)
+SIGNOFF_VARIANT_LOGS = $(SIGNOFF_LOGS)/$(SIGNOFF_VARIANT)
+
+.PHONY: signoff-variant signoff-summary
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS) && rm -rf $(SIGNOFF_VARIANTS:%=$(SIGNOFF_LOGS)/%)
+	$(MAKE) --no-print-directory repair
+	$(MAKE) --no-print-directory $(SCAN_SHIFT_BUILD)/cells.v $(SCAN_SHIFT_BUILD)/memories.v
+	@( $(MAKE) --no-print-directory signoff-variant SIGNOFF_VARIANT=base ) & \
+	for revision in eco1 eco2; do \
+	    mkdir -p $(SIGNOFF_LOGS)/$$revision; \
+	    $(MAKE) --no-print-directory $$revision > $(SIGNOFF_LOGS)/$$revision/round.log 2>&1 \
+	        || { tail -20 $(SIGNOFF_LOGS)/$$revision/round.log; echo "signoff: the $$revision round failed"; break; }; \
+	    echo "signoff: $$revision round done, log in $(SIGNOFF_LOGS)/$$revision/round.log"; \
+	    ( $(MAKE) --no-print-directory signoff-variant SIGNOFF_VARIANT=$$revision ) & \
+	done; \
+	wait
+	@$(MAKE) --no-print-directory signoff-summary
+
+# Own checks and the sign-off run of one variant
+signoff-variant:
+	@mkdir -p $(SIGNOFF_VARIANT_LOGS)
 	@start=$$(date +%s); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "signoff: $$check started, log in $(SIGNOFF_LOGS)/$$check.log"; \
-	    ( $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOGS)/$$check.status ) & \
+	    echo "signoff: $(SIGNOFF_VARIANT) $$check started, log in $(SIGNOFF_VARIANT_LOGS)/$$check.log"; \
+	    ( $(MAKE) --no-print-directory $$check $(SIGNOFF_OWN_ARGS_$$check) > $(SIGNOFF_VARIANT_LOGS)/$$check.log 2>&1; \
+	      echo $$? > $(SIGNOFF_VARIANT_LOGS)/$$check.status ) & \
 	done; \
-	set -o pipefail; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
-	echo $$? > $(SIGNOFF_LOGS)/signoff.status; \
+	echo "signoff: $(SIGNOFF_VARIANT) sign-off run started, log in $(SIGNOFF_VARIANT_LOGS)/signoff.log"; \
+	signoff run $(SIGNOFF_CONFIG_$(SIGNOFF_VARIANT)) > $(SIGNOFF_VARIANT_LOGS)/signoff.log 2>&1; \
+	echo $$? > $(SIGNOFF_VARIANT_LOGS)/signoff.status; \
 	wait; \
-	echo "signoff $$(( $$(date +%s) - start )) s, own checks beside it, ended $$(date -u +%FT%TZ)" | tee -a $(FLOW_TIMES); \
-	failed=; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "signoff: ---- $$check"; \
-	    tail -5 $(SIGNOFF_LOGS)/$$check.log; \
-	    [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2> /dev/null)" = 0 ] || failed="$$failed $$check"; \
-	done; \
-	[ "$$(cat $(SIGNOFF_LOGS)/signoff.status 2> /dev/null)" = 0 ] || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: passed"
+	echo "signoff_$(SIGNOFF_VARIANT) $$(( $$(date +%s) - start )) s, own checks beside it, ended $$(date -u +%FT%TZ)" \
+	    | tee -a $(FLOW_TIMES); \
+	tail -1 $(SIGNOFF_VARIANT_LOGS)/signoff.log
 
-# Judge the same database against the release bars
+# Gather every variant's verdicts
+# A variant whose round failed, or whose check left no status, counts as failed.
+signoff-summary:
+	@failed=; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    checks="four-state four-state-final scan-shift signoff"; \
+	    if [ $$variant = base ]; then checks="$$checks check-floorplan"; fi; \
+	    for check in $$checks; do \
+	        log=$(SIGNOFF_LOGS)/$$variant/$$check.log; \
+	        echo "signoff: ---- $$variant $$check"; \
+	        tail -3 $$log 2> /dev/null || echo "signoff: no log $$log"; \
+	        [ "$$(cat $(SIGNOFF_LOGS)/$$variant/$$check.status 2> /dev/null)" = 0 ] || failed="$$failed $$variant/$$check"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: passed, $(SIGNOFF_VARIANTS)"
+
+# Judge each variant's database against the release bars, side by side
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
+	@mkdir -p $(SIGNOFF_LOGS)/release
+	@for variant in $(SIGNOFF_VARIANTS); do \
+	    case $$variant in base) config=$(SIGNOFF_CONFIG_base);; eco1) config=$(SIGNOFF_CONFIG_eco1);; \
+	        eco2) config=$(SIGNOFF_CONFIG_eco2);; esac; \
+	    echo "release: $$variant started, log in $(SIGNOFF_LOGS)/release/$$variant.log"; \
+	    ( signoff run $$config --release --out build/signoff/release_$$variant > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/release/$$variant.status ) & \
+	done; \
+	wait; \
+	failed=; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	    echo "release: $$variant: $$(tail -1 $(SIGNOFF_LOGS)/release/$$variant.log)"; \
+	    [ "$$(cat $(SIGNOFF_LOGS)/release/$$variant.status 2> /dev/null)" = 0 ] || failed="$$failed $$variant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL in$$failed"; exit 1; fi; \
+	echo "release: passed, $(SIGNOFF_VARIANTS)"

@@ -227,3 +227,4 @@ flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 	done
 	@echo "flow-ci: passed"
 include $(FLOW_DIR)/views.mk
+include $(FLOW_DIR)/eco.mk

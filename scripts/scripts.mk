@@ -27,9 +27,11 @@ four-state: $(FOUR_STATE_NETLIST)
 
 # Simulate the final netlist the same way, with the scan chains in
 .PHONY: four-state-final
+FOUR_STATE_FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+FOUR_STATE_FINAL_BUILD ?= build/four_state_final
 four-state-final:
-	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FINAL_RESULTS)/6_final.v \
-		FOUR_STATE_BUILD=build/four_state_final FOUR_STATE_ARGS=+scan_inserted
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FOUR_STATE_FINAL_NETLIST) \
+		FOUR_STATE_BUILD=$(FOUR_STATE_FINAL_BUILD) FOUR_STATE_ARGS=+scan_inserted
 
 SCAN_SHIFT_BUILD := build/scan_shift
 SCAN_SHIFT_NETLIST ?= $(FINAL_RESULTS)/6_final.v

@@ -1,0 +1,85 @@
+ECO 1 on the routed base: timing of the patch
+=============================================
+
+The ECO 1 script (``make eco1``) patches the routed base by query: it writes
+the start database's netlist with each net's arrival, matches its nets
+against the synthesis of the patched RTL (``eco_patch.py``, signatures from
+random patterns and proofs), copies the changed logic between matched nets
+and the changed registers, maps that copy again, and places, legalizes and
+routes the new cells incrementally (``eco_round.tcl``). These development
+runs used the base of the one-piece run (``repair/6_final.odb`` at 2ba8800,
+setup +0.088 ns) and its scaled extraction. None of them meets setup.
+
+Where the patch sits
+--------------------
+
+ECO 1 changes the refresh stage of the lane. For each of I and Q, the change
+registers (``g_change[k].stored``, 32 copies of 18 bits behind one buffer tree
+each bit) take the halved change in damped sweeps, and ``new_symbol`` takes the
+midpoint of the new and the old symbol. The base path into ``stored`` runs from
+the old symbol register through the 12-bit add, the slicer and the subtractor
+``new - old``:
+
+.. code-block:: text
+
+   Startpoint: g_lane[0].u_lane.old_i[0]$_SDFF_PN0_
+     ...  9.982 ^ _157766_/Y (sg13g2_nand2_2)          subtractor output
+     ... 10.452 v eco1_cell_533/Y (sg13g2_nand3_1)      first copied gate
+     ... 12.212 ^ eco1_cell_955/Y (sg13g2_o21ai_1)      sixth copied gate
+     ... 12.805 ^ fanout13387/X (sg13g2_buf_16)         base buffer tree
+   Endpoint: g_lane[0].u_lane.g_change[23].stored[5]$_DFF_P_
+                                    -1.997   slack (VIOLATED)
+
+In the base, ``stored`` has +0.45 ns and ``new_symbol`` +2.4 ns at the slow
+corner (+0.57 ns and +2.6 ns on the timing-driven placement). The subtractor's
+bits arrive between 8.1 and 9.7 ns and each buffer tree takes about 0.35 ns,
+so the halving may add one multiplexer after the latest bit, no more.
+
+Runs
+----
+
+Each figure is the worst setup slack at the slow corner in the functional
+mode. The estimates are taken right after the patch, with the new nets
+loaded by their pins and a wire estimate; the routed figures come from the
+round's own extraction.
+
+=============================================  ===============  ===================  ==================
+Patch                                          Cells            Estimate             Routed, own
+                                                                                     extraction
+=============================================  ===============  ===================  ==================
+copied cone, mapped by gate levels, fenced     276 added        -1.55 ns, -0.74 ns   -2.00 ns
+repair before routing (round 1)                                 after the repair
+same, with sizing on the routed extraction     276 added,       not taken            -2.05 ns, -1.85 ns
+(round 3)                                      90 moved                              after the sizing
+copied cone, new gates sized for their loads   324 added        -1.98 ns             not routed
+two subtractor signs cofactored in separate    473 added        -1.61 ns             not routed
+modules, arrival-aware cut, load sizing
+=============================================  ===============  ===================  ==================
+
+The routed rounds had no router violation and no antenna, 0 slew,
+capacitance and fanout misses, and hold +0.042 ns; ``make scan-shift`` passed
+on the first routed netlist (16 chains, 11,538 of 11,538 flip-flops, the four
+new ones in place). The best estimate needs 473 cells, over the 400 that an
+ECO may add and move.
+
+Cause
+-----
+
+The mapper places the copied gates by gate levels, with every input taken as
+arriving at once, so the halving and the midpoint come out five to seven gates
+deep behind the subtractor's late bits. Widening the cut back to the new and
+old symbols recomputes the subtractor, but the copy is slower than the base's
+own sized logic. The new gates are small and spread between the subtractor and
+the 32 register copies, and take 0.3 to 0.6 ns each. Cofactoring the signs
+takes three levels off, still two to four short.
+
+What would meet it is a structure of its own at each tree root, with one sized
+multiplexer after the latest bit:
+``stored = sign ? (damp ? inc[k+1] : change[k]) : (damp ? change[k+1] : change[k])``,
+where ``inc = new - old + 1`` comes from a second, sized subtractor from the
+new and old symbols beside the base one. Its own latest bits would still
+arrive near 9.7 ns, so even this leaves under 0.1 ns, and it has not been
+built. The revision therefore stands with its setup miss at the ``stored``
+registers, listed in ``signoff/pending``, until that structure or a change of
+the ECO's RTL (for example, halving where ``stored`` is read) is made and
+reviewed.

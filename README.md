@@ -148,8 +148,9 @@ other flows, 744 s (commit e6c9b5d) and 942 s (commit 55b8c40) on this machine
 | `make four-state`, `four-state-final` | Icarus four-state reset check on the synthesized and the final netlist |
 | `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) and require every SRAM memory enable to stay low at each clock edge of its port |
 | `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, or one SRAM enable tied high (`SCAN_SHIFT_BREAK=swap`, `cut` or `enable`), which must fail |
-| `make signoff` | every stage to GDS and the repair stage, then the own checks beside the whole sign-off run; stage times in `build/flow/stage_times.txt` |
-| `make release` | the sign-off run with the release bars |
+| `make eco1`, `make eco2` | the ECO scripts on the routed database: `eco1` from the repair stage's result, `eco2` from `eco1`'s, each with its synthesis of the patched RTL, incremental placement and routing, its own extraction check and GDS |
+| `make signoff` | every stage to GDS, the repair stage and both ECO rounds, then for each variant its own checks beside its whole sign-off run, the three runs overlapping; stage times in `build/flow/stage_times.txt` |
+| `make release` | the sign-off run with the release bars for each variant, side by side |
 
 `build/` holds every result and is not committed. Tools: the machine's
 `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys
