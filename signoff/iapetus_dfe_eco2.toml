@@ -85,18 +85,15 @@ names = ["s_axis_tap_tdata[11]", "s_axis_tap_tdata[12]", "s_axis_tap_tdata[13]",
 reason = "bits 15 to 11 of a tap word are a zero field that the tap table ignores"
 
 # Layout against eco1
-# The macros, pins, registers and clock tree stay as they were in eco1. Synthesized gates and the flow's buffers
-# near the patch may be removed, resized or moved by legalization, so their name patterns are excepted and their
-# moves counted by the goal below. The two registers named here are the new flip-flops, which join existing
-# clock leaves.
+# The macros, pins, registers and clock tree stay as they were in eco1. Synthesized gates near the patch may be
+# removed, so their name pattern is excepted; the flow's buffers are not, because the eco2 round leaves them all
+# in place and sign-off fails an exception that matches nothing. The two registers named here are the new
+# flip-flops, which join existing clock leaves.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/iapetus_dfe/eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "_*_",
-    "fanout*",
-    "rebuffer*",
-    "wire*",
     "g_lane[0].u_lane.write_saturated$_DFF_P_",
     "u_regs.saturated$_DFF_PN0_",
 ]
