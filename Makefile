@@ -120,8 +120,14 @@ signoff-variant:
 	@mkdir -p $(SIGNOFF_VARIANT_LOGS)
 	@start=$$(date +%s); \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    echo "signoff: $(SIGNOFF_VARIANT) $$check started, log in $(SIGNOFF_VARIANT_LOGS)/$$check.log"; \
-	    ( $(MAKE) --no-print-directory $$check $(SIGNOFF_OWN_ARGS_$$check) > $(SIGNOFF_VARIANT_LOGS)/$$check.log 2>&1; \
+	    case $$check in \
+	        four-state) args="$(SIGNOFF_OWN_ARGS_four-state)";; \
+	        four-state-final) args="$(SIGNOFF_OWN_ARGS_four-state-final)";; \
+	        scan-shift) args="$(SIGNOFF_OWN_ARGS_scan-shift)";; \
+	        *) args=;; \
+	    esac; \
+	    echo "signoff: $(SIGNOFF_VARIANT) $$check started on $$args, log in $(SIGNOFF_VARIANT_LOGS)/$$check.log"; \
+	    ( $(MAKE) --no-print-directory $$check $$args > $(SIGNOFF_VARIANT_LOGS)/$$check.log 2>&1; \
 	      echo $$? > $(SIGNOFF_VARIANT_LOGS)/$$check.status ) & \
 	done; \
 	echo "signoff: $(SIGNOFF_VARIANT) sign-off run started, log in $(SIGNOFF_VARIANT_LOGS)/signoff.log"; \
