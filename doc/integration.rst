@@ -89,20 +89,20 @@ clock tree paths. ``VDD`` and ``VSS`` are pg pins.
 
 The clock arrival inside the block is large, so balance your clock tree
 against it. The figures below are from ``make views VIEWS_VARIANTS=repair``
-on the base's signed-off database (the one-piece run at commit 2ba8800). The
+on the base's database of the timing-driven build (commit ea86f36). The
 earliest and latest sinks are the minimum and maximum clock tree paths of
 each corner's timing model, and the registers' mean is the point that the
-port budgets count from.
+port budgets count from. The revisions keep the base's clock tree.
 
 =====================  ==============  ==============  ==============
 ``clk`` arrival        slow            typical         fast
 =====================  ==============  ==============  ==============
-earliest sink          1.269 ns        0.882 ns        0.650 ns
-latest sink            2.848 ns        1.829 ns        1.273 ns
-registers' mean        2.723 ns        1.741 ns        1.201 ns
+earliest sink          0.976 ns        0.685 ns        0.511 ns
+latest sink            2.882 ns        1.859 ns        1.289 ns
+registers' mean        2.669 ns        1.706 ns        1.176 ns
 =====================  ==============  ==============  ==============
 
-``pclk`` arrives at its registers after 0.26 to 0.28 ns at the slow corner.
+``pclk`` arrives at its registers after 0.25 to 0.26 ns at the slow corner.
 
 Netlist, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,19 +279,21 @@ views therefore differ from the base's only on the paths through the changed
 cells. Use the views of the revision that you build, and never mix the
 netlist of one variant with the parasitics of another.
 
-The table is to be filled from the views and the sign-off run of each variant.
-None of these runs has been made yet.
+The figures below come from ``make signoff`` at commit ea86f36 on the
+timing-driven build: the base's sign-off run and the ``eco1`` round with its
+own extraction and sign-off run. ``eco2`` had not been judged when they were
+written. The ``eco1`` netlist is not yet correct (bit 8 of the I change
+registers differs from its RTL), so do not use its views for anything but
+trials of the flow.
 
-===================================  ====================  ====================  ====================  ===========================
-Figure                               base                  ``eco1``              ``eco2``              Run
-===================================  ====================  ====================  ====================  ===========================
-cells added or moved                 none                  not yet measured      not yet measured      ECO round of each revision
-setup WNS, func, slow                not yet measured      not yet measured      not yet measured      sign-off of each variant
-hold WNS, fast                       not yet measured      not yet measured      not yet measured      sign-off of each variant
-static IR drop, VSS and VDD          not yet measured      not yet measured      not yet measured      sign-off of each variant
-ports with changed model arcs        none                  not yet measured      not yet measured      ``make views`` of each
-                                                                                                       variant
-===================================  ====================  ====================  ====================  ===========================
+===================================  ====================  ==========================  ===========================
+Figure                               base                  ``eco1``                    Run
+===================================  ====================  ==========================  ===========================
+cells added or moved                 none                  361 (273 added, 88 moved)   ECO round
+setup WNS, func, slow                +0.395 ns             -1.724 ns                   base: sign-off; eco1: round
+hold WNS, fast                       +0.051 ns             +0.049 ns                   base: sign-off; eco1: round
+flip-flops on the scan chains        11,534                11,538                      ``make scan-shift``
+===================================  ====================  ==========================  ===========================
 
 Known limitations
 -----------------

@@ -1,5 +1,5 @@
-ECO 1 on the routed base: timing of the patch
-=============================================
+ECO 1 on the routed base: timing and function of the patch
+==========================================================
 
 The ECO 1 script (``make eco1``) patches the routed base by query: it writes
 the start database's netlist with each net's arrival, matches its nets
@@ -83,3 +83,49 @@ built. The revision therefore stands with its setup miss at the ``stored``
 registers, listed in ``signoff/pending``, until that structure or a change of
 the ECO's RTL (for example, halving where ``stored`` is read) is made and
 reviewed.
+
+The round in make signoff
+-------------------------
+
+``make signoff`` at ea86f36 ran the committed ECO 1 script on the base of the
+timing-driven build (setup +0.255 ns, hold +0.051 ns on the round's own
+extraction) in 2,321 s on 12 threads, beside the base's sign-off run:
+
+.. code-block:: text
+
+   eco-figure eco1 setup_slack_patched_ns -1.738
+   eco-figure eco1 setup_slack_routed_ns -2.055
+   eco-figure eco1 setup_slack_resized_ns -1.598
+   eco-figure eco1 cells_added_and_moved 361
+   eco-figure eco1 nets_rerouted 1030
+   eco-figure eco1 router_violations 0
+   eco-figure eco1 setup_slack_after_ns -1.724
+   eco-figure eco1 hold_slack_after_ns 0.049
+   flow: eco1 setup_slack_after_ns is -1.724, left to sign-off
+
+The revision's own checks passed on its netlists (``scan-shift``: 16 chains,
+11,538 of 11,538 flip-flops, the four new ones in place; both four-state
+runs). Its sign-off run found more than the setup miss:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 578 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_lane[0].u_lane.new_symbol[7]$_DFF_P_/Q 302.5 fF (at most 300)
+   FAIL  frozen       5 of 7 items passed, 667 s
+           fail placement: 72 changes: hold34565 (removed), place25740 (was 1695.84 1149.12 MX, is 1692.0 1152.9 R0), ...
+           fail listed: 3 frozen.except names that match no change: fanout*, rebuffer*, wire*
+   FAIL  gatesim      21 of 24 items passed, 740 s
+           fail final/test=modulation: ... BENCH FAIL at 623333.6 ns (cycle 71680): damp_qam16 frame 0 row 1 beat 15
+   FAIL  equiv        5 of 6 items passed, 840 s
+           fail registers: 32 of 11538 registers' next states differ from the synthesised netlist:
+           g_lane[0].u_lane.g_change[0].stored[8], g_lane[0].u_lane.g_change[10].stored[8], ... and 27 more
+
+The netlist is wrong at bit 8 of the I change in every column. The patch
+keeps the old driver of a buffer tree's root where the new function equals
+the old one on its random patterns, and bit 8 of the halved change equals
+the change's sign for every value but -1, so the proof should have caught it;
+that step was not traced. The development rounds on the one-piece base were
+never run through ``equiv``, so the error showed here first. The frozen
+table's patterns were written from a development round's names, and this
+build moved cells that the legalizer had named differently (``hold*``,
+``place*``). Each item stands in ``signoff/pending``.

@@ -53,6 +53,65 @@ repair stage check, misses             3 capacitance    none
    flow: repair pass 1 left no capacitance or timing miss
 
 Global routing had no overflow. The setting is now part of the flow
-(``flow/config.mk``). Hold is 1 ps under the 0.050 ns of ``eco3``; the
-repair stage aims at 0.05 ns and judges its buffers before they are routed.
-The sign-off run on this database is recorded below once it has finished.
+(``flow/config.mk``).
+
+Sign-off
+--------
+
+The first sign-off run on this database (``make signoff`` at 2ba8800 with the
+setting) failed electrical on two SRAM inputs that the repair stage had left
+over the slow view's slew limit:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 320 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst g_residual[1].u_bank.u_macro/A_DIN[19]
+           0.7803 ns (at most 0.5952), u_coef_gen.u_phase_table.u_macro/A_ADDR[5] 0.6296 ns (at most 0.5952)
+
+Each pin hung at the end of a long wire behind a ``buf_1``. The repair
+stage's check had counted them but called for a second pass only on a
+capacitance or timing miss. A slew miss now calls for it too, and its edits
+size the net's driver up two steps (commit 2e2cc86). That run was stopped and
+the repair stage ran again in the same build folder, on 12 threads:
+
+.. code-block:: text
+
+   repair-check: setup 0.255 ns, hold 0.049 ns, 0 timing misses
+   flow: 2 capacitance, slew or timing misses after pass 1, running pass 2
+   [INFO FLW-0964] g_residual[1].u_bank.u_macro/A_DIN[19]: driver wire35286 sized from sg13g2_buf_1 to sg13g2_buf_4
+   [INFO FLW-0964] u_coef_gen.u_phase_table.u_macro/A_ADDR[5]: driver wire35278 sized from sg13g2_buf_1 to sg13g2_buf_4
+
+``make signoff`` at ea86f36 then ran the base's own checks and whole sign-off
+run beside the ECO rounds (1,781 s). Every own check passed
+(``check-floorplan`` 8 of 8, ``scan-shift`` 16 chains, 11,534 of 11,534
+flip-flops, 13 of 13 SRAMs, 0 enabled, both four-state runs), and every check
+of the sign-off run passed except the record, which the change had moved
+beyond 2%:
+
+.. code-block:: text
+
+   FAIL  record       12 of 16 items passed, 0 s
+           fail cell_area_um2: 1.5521e+06, recorded as 1.589e+06 (within 3.18e+04)
+           fail power_mw: 102.14, recorded as 105.32 (within 2.11)
+           fail setup_slack_ns: 0.3954, recorded as 0.088466 (within 0.174)
+           fail wire_length_um: 4.6668e+06, recorded as 4.9418e+06 (within 9.88e+04)
+
+========================================  ==================  ==================
+Figure (sign-off)                         one-piece run       timing-driven
+========================================  ==================  ==================
+setup, func, slow / typical / fast        +0.088 / +1.414 /   +0.395 / +1.409 /
+                                          +1.910 ns           +1.917 ns
+hold, fast / typical / slow               +0.042 / +0.093 /   +0.051 / +0.115 /
+                                          +0.107 ns           +0.201 ns
+cells placed                              92,038              89,922
+cell area                                 1.589 mm2           1.552 mm2
+utilization, final                        51.9%               51.2%
+wire length                               4.94 m              4.67 m
+power, workload                           105.3 mW            102.1 mW
+IR drop, worst rail                       0.083%              0.076%
+========================================  ==================  ==================
+
+Setup at the slow corner is now 0.28 ns above the three repair rounds of
+``eco3`` and hold 1 ps above them. The stages of this build ran at 8 threads
+up to the first repair stage and at 12 after it, so a fresh build at the
+pinned 12 threads will not repeat these figures exactly.

@@ -29,6 +29,10 @@ Date        RTL         Change                                             Stage
             (e6c9b5d)   repair stage; whole run with --record
 2026-12-24  ff431e7     one-piece make signoff from a fresh clone,        repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
             (2ba8800)   12 threads, 2 h 11 min; SIGNOFF PASS
+2026-12-24  ff431e7     timing-driven placement; slew misses mended by    repaired          +0.395    0         +0.051     0         0    5.34 mm2, 51%
+            (ea86f36)   the repair stage; all checks but record pass
+2026-12-24  eco1 patch  ECO 1 round in make signoff; equiv, gatesim,      eco1              -1.724    -390.0    +0.049     n/a       0    5.34 mm2
+            (ea86f36)   frozen and setup fail (own extraction)
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -49,11 +53,13 @@ The runs that decided something have a record of their own:
 * Repair rounds two and three, and the whole run on the last (``2026-12-23-repair-rounds.rst``)
 * Rebuild from a clean checkout with one repair stage (``2026-12-23-rebuild.rst``)
 * One-piece rebuild of the base design (``2026-12-24-one-piece.rst``)
+* Timing-driven global placement (``2026-12-24-timing-driven-placement.rst``)
+* ECO 1 on the routed base (``2026-12-24-eco1-timing.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
 blue with their Metal4 supply bars, and the TopMetal1 straps in orange. The
-routed picture (``iapetus_dfe_routed.png``, from the rebuild's repair stage) is
+routed picture (``iapetus_dfe_routed.png``, from the timing-driven build's repair stage) is
 drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/repair
 PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
 filler cells and the blue Metal4 holds signal wires as well.

@@ -1,0 +1,91 @@
+Iapetus-DFE release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 delivers the OTFS rake-DFE detector ``iapetus_dfe`` as one hard
+block in IHP SG13G2 for a 115 MHz core clock, built from this repository in
+three variants:
+
+===========  ==================================================  ================================
+Variant      Content                                             Flow variant and sign-off file
+===========  ==================================================  ================================
+base         the design at RTL freeze, routed and repaired       ``repair``, ``iapetus_dfe.toml``
+``eco1``     the base with the damped soft refresh (ECO 1)       ``eco1``, ``iapetus_dfe_eco1.toml``
+``eco2``     ``eco1`` with the sticky ``STATUS.SATURATED`` bit   ``eco2``, ``iapetus_dfe_eco2.toml``
+             (ECO 2)
+===========  ==================================================  ================================
+
+Each revision is a script on the routed database of the variant before it.
+The RTL and testbench changes of a revision are patches in ``eco/``, which
+make applies to a copy of the frozen ``rtl/`` and ``tb/``. The behaviour of
+each variant is given in the specification (section "Late changes") and the
+interface document (section "Revisions").
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, reference model, testbench and their generated vectors, with the
+  revisions' patches.
+- Constraints for the functional and shift modes, the flow settings and
+  scripts, and the sign-off configurations with the locked limits.
+- The project's own checks (four-state, floorplan, scan shift, hand-off view
+  check) and the run records under ``runs/``.
+- The hand-off views that ``make views`` builds for each variant: GDS,
+  Verilog netlist, a resolved SDC for each mode, a LEF abstract, Liberty
+  timing models at the slow, typical and fast corners, and SPEF at each
+  corner. ``doc/integration.rst`` tells you how to use them.
+
+No netlist, database, GDS, SPEF or log is committed. Every one of them is
+rebuilt by make.
+
+Rebuilding
+~~~~~~~~~~
+
+Link ``build/`` to an empty folder with about 20 GB free, then run::
+
+   make signoff
+   make release
+   make views check-views
+
+``make signoff`` builds the base through synthesis, placement, clock tree,
+routing and the repair stage, runs the ECO 1 and ECO 2 scripts in turn, and
+runs each variant's own checks beside its sign-off run. ``make release``
+judges each variant against the release bars. The tools are those named in
+the README, with the machine's ``signoff`` command as the sign-off.
+
+Status of release 1.0
+---------------------
+
+Release 1.0 is not yet made: its run, ``make signoff`` and ``make release``
+on the three variants from one fresh clone, has not passed. Where each
+variant stands:
+
+- The base design is signed off by the one-piece ``make signoff`` at commit
+  2ba8800 (``runs/2026-12-24-one-piece.rst``): SIGNOFF PASS with 30 checks,
+  every own check passing, and the release bars met on the same database.
+- The base of the current flow, with timing-driven placement, passed every
+  sign-off check and own check at commit ea86f36 but the record comparison,
+  which the change moved as intended (setup +0.395 ns against +0.088 ns);
+  ``runs/signoff.csv`` was then renewed on that database
+  (``runs/2026-12-24-timing-driven-placement.rst``).
+- ``eco1`` is routed and clean of router violations and antennas, with its
+  new flip-flops in the scan chains, but its netlist differs from its RTL at
+  bit 8 of the I change registers, and it misses setup by 1.7 ns at the
+  change registers (``runs/2026-12-24-eco1-timing.rst``).
+- ``eco2`` is built on ``eco1`` and carries its misses.
+
+Open items
+----------
+
+``signoff/pending`` lists every miss of a sign-off check with its figure, and
+the README's Status section lists the rest with their reasons. The main ones:
+
+- The ECO 1 patch must be mended: the sign bit of the halved change, then a
+  structure that adds one multiplexer after the subtractor's latest bit, or a
+  change of the ECO's RTL that moves the halving off that path.
+- The frozen tables of both revisions must be matched to the names of the
+  cells that their rounds move.
+- The current flow must run once as ``make signoff`` from a fresh clone, then
+  ``make release``.

@@ -10,36 +10,43 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-The figures below come from the one-piece run of `make signoff` on a fresh
-clone of commit 2ba8800 (run record `runs/2026-12-24-one-piece.rst`): every
-stage to the repaired GDS, the project's own scripts and the whole
+The base figures below come from the build with timing-driven placement
+(run record `runs/2026-12-24-timing-driven-placement.rst`): a fresh clone with
+an empty `build/`, every stage to the repair stage, then `make signoff` at
+commit ea86f36, which ran the base's own scripts and the whole
 `signoff run signoff/iapetus_dfe.toml` in both modes at the slow, typical and
-fast corners, in 2 h 11 min on 12 threads. That run ends in **SIGNOFF PASS**
-(30 checks passed, none pending) with every own script passing, so the base
-design is signed off. The revisions `eco1` and `eco2` are not yet signed off
-(see Status).
+fast corners beside the two ECO rounds. Every check passed except the record,
+since the placement change had moved setup slack, power, cell area and wire
+length by more than 2% of `runs/signoff.csv`; a `--record` run on the same
+database renewed the file (see Status). The last command that went through in
+one piece and ended in **SIGNOFF PASS** with every own script passing is the
+one-piece run at commit 2ba8800, before timing-driven placement
+(`runs/2026-12-24-one-piece.rst`, setup +0.088 ns, hold +0.042 ns); the base
+design is signed off on that run. The revisions `eco1` and `eco2` miss setup,
+the `eco1` netlist fails equivalence with its patched RTL, and neither is
+signed off (`runs/2026-12-24-eco1-timing.rst`, `signoff/pending`).
 
 ## Targets and results
 
-| Target | Specification | Base, one-piece run (2ba8800) | `eco2` |
+| Target | Specification | Base, timing-driven build (ea86f36) | `eco1`, same build (`eco2` not yet judged) |
 |---|---|---|---|
-| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.088 ns, typical +1.414 ns, fast +1.910 ns; TNS 0 (`eco3` of the three repair rounds: slow +0.114 ns) | not yet measured |
-| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +23.15 ns, typical +25.81 ns, fast +27.29 ns | not yet measured |
-| Hold, func and shift | >= 0 at every corner | fast +0.042 ns, typical +0.093 ns, slow +0.107 ns, both modes (`eco3`: fast +0.050 ns) | not yet measured |
-| 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged by the ECOs (bench of each revision) |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | -1.72 ns at the slow corner on the change registers (round's own extraction); a miss, see Status |
+| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | not yet read |
+| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | fast +0.049 ns (round's own extraction) |
+| 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged (bench of the revision, 12 of 12 runs) |
 | Lanes | 1 to 2 | 1 (see below) | 1 |
-| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | not yet measured |
+| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 273 cells added, 8 removed, 4 new flip-flops |
 | Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | same outline (frozen) |
-| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 47.4% placed; 51.9% final (1.589 mm2 of cells and 1.182 mm2 of macros, fill aside) | not yet measured |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | not yet measured |
-| Antennas | 0 | 0 | not yet measured |
-| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | not yet measured |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | not yet measured |
-| Power, workload at 115 MHz | | 105.3 mW (typical corner, activity of the workload run) | not yet measured |
-| Static IR drop per rail | 3% | VSS 0.083% (0.99 mV), VDD 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | not yet measured |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench 12 of 12 (`make eco-bench VARIANT=eco2`) |
-| ECO size | at most 400 cells added or moved per ECO | none | not yet measured |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | not yet measured |
+| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 51.2% final (1.552 mm2 of cells and 1.182 mm2 of macros, fill aside) | not yet read |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 1,030 nets rerouted |
+| Antennas | 0 | 0 | 0 (sign-off) |
+| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | not yet read |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 1 pin over: the new `new_symbol[7]` drives 302.5 fF against 300 fF |
+| Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | not yet read |
+| Static IR drop per rail | 3% | worst rail 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | not yet read |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | RTL bench, coverage and mutants pass; the final netlist fails three damped bench runs and equivalence (bit 8 of every change register) |
+| ECO size | at most 400 cells added or moved per ECO | none | 361 added and moved (273 added, 88 moved) |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | 16 chains, 11,538 of 11,538 flip-flops; four-state passes on the synthesized and final netlists |
 
 ## Lane count
 
@@ -76,25 +83,51 @@ Closed:
   parasitics, with a second pass only where its own extraction shows a miss.
 - `make signoff` in one piece from a fresh clone with an empty `build/`
   (commit 2ba8800, 2 h 11 min on 12 threads): every stage, the repair stage,
-  SIGNOFF PASS with 30 checks passed and none pending, and the own checks
-  passing beside it: `four-state`, `four-state-final`, `check-floorplan` (8
-  of 8) and `scan-shift` (16 chains, 11,534 of 11,534 flip-flops, 13 of 13
-  SRAMs with their enables held low) (`runs/2026-12-24-one-piece.rst`).
-- Hand-off views of a routed variant (`make views`, `make check-views`).
+  SIGNOFF PASS with 30 checks passed and none pending, the own checks passing
+  beside it, and the release bars met on the same database
+  (`runs/2026-12-24-one-piece.rst`).
+- Timing-driven placement, which mends the worst paths of that run at their
+  cause (the tap table's sort selects): setup +0.395 ns and hold +0.051 ns at
+  sign-off, above the three repair rounds' +0.114 ns and +0.050 ns. The
+  repair stage's second pass now also mends slew misses, which this build
+  showed at two SRAM inputs (`runs/2026-12-24-timing-driven-placement.rst`).
+- Hand-off views (`make views`, `make check-views`), built and checked for
+  the base and `eco1` of the timing-driven build, with their use in
+  `doc/integration.rst`; those of `eco2` are not yet built.
 - ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
   patches in `eco/`, with their benches passing (`make eco-bench`).
+- `make signoff` builds the base, runs the ECO scripts `make eco1` and
+  `make eco2` on the routed database and signs off the three variants with
+  overlapping sign-off runs; `make release` applies the release bars to each.
+  The ECO scripts work by query, put their new flip-flops on existing clock
+  leaves and into their scan chains, and route incrementally with no router
+  violation (their results are not yet correct, see Open).
 
 Open:
-- Setup at the slow corner (+0.088 ns) and hold at the fast one (+0.042 ns)
-  are 26 ps and 8 ps below the three chained repair rounds of `eco3`. The
-  worst setup paths are the tap table's sort selects, each behind four
-  fanout trees of small buffers, with placement that is not timing-driven
-  (`runs/2026-12-24-one-piece.rst`); a timing-driven placement trial is not
-  yet through routing.
+- The `eco1` netlist is not equal to the patched RTL: sign-off's `equiv`
+  finds bit 8 (the I sign) of all 32 change registers wrong, and the
+  netlist fails three damped bench runs in `gatesim`. The patch keeps the
+  buffer tree's old driver on that bit, which is wrong for a change of -1.
+  `frozen` fails too, since the except patterns do not match this build's
+  moved cells, and the new `new_symbol[7]` drives 2.5 fF over its limit. All
+  stand in `signoff/pending` (sign-off of `eco1` at ea86f36).
+- ECO 1 misses setup at the change registers, and `eco2` with it, since it is
+  built on `eco1`: -1.72 ns at the slow corner on the round's own extraction. The copied halving logic
+  stands five to seven gates behind the subtractor's late bits, where the
+  budget allows one multiplexer (`runs/2026-12-24-eco1-timing.rst`). Both
+  revisions stand in `signoff/pending`, and neither is signed off.
+- The current flow (timing-driven placement) has not yet run as one
+  `make signoff` from a fresh clone: its base was built with `make repair`,
+  then signed off by a later `make signoff` in the same folder, with its stages
+  at 8 threads up to the first repair stage and 12 after. The `--record` run
+  on that database had not finished when this was written.
+- `make release` has not run on the three variants; the base's release bars
+  were met at 2ba8800.
+- The eco2 round rewrites the wires of most nets although it reconnects under
+  a hundred (55,838 rerouted nets by sign-off's count on a development round);
+  the cause is not found.
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
-- The ECO flow stages, the revisions' sign-off and their hand-off views are
-  not yet landed.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
   release of over 10,000 cells leaves them out); on the first GDS two of their
   six parts had not finished after 2 h 20 min, and the four that finished
@@ -106,7 +139,7 @@ Open:
 - The IR drop is read with an ideal feed over every TopMetal1 supply pin;
   `doc/integration.rst` states that feed and the share of the 3% that the
   block leaves to the chip. No run with a chip-level feed pattern was made.
-- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.59 mm2 routed), so
+- The plan's 0.65 to 0.85 mm2 of cells is exceeded (1.55 mm2 routed), so
   the core is 5.34 mm2 instead of about 4.0 mm2.
 
 ## RTL freeze
@@ -132,8 +165,10 @@ global placement, then side by side its constraint, macro and supply checks,
 `signoff run --early` on the globally placed database, and the floorplan and
 scan check `scripts/check_floorplan.tcl` on a legalized copy of that placement.
 Runs from a fresh clone with an empty `HOME` took 755 s, 974 s and, beside
-other flows, 744 s (commit e6c9b5d) and 942 s (commit 55b8c40) on this machine
-(15 cores), within the aim of 20 minutes.
+other flows, 744 s (commit e6c9b5d), 942 s (commit 55b8c40), 407 s (commit
+2ba8800) and, at low priority beside the ECO and sign-off runs, 907 s (commit
+ea86f36, timing-driven placement) on this machine (15 cores), within the aim
+of 20 minutes.
 
 | Target | What it does |
 |---|---|
