@@ -76,8 +76,10 @@ ci-check-floorplan: $(CI_LEGALIZED_ODB)
 
 # Rebuild every level to GDS, with both revisions, and sign each off
 # The base's sign-off starts when the repair stage ends, beside the ECO rounds, and each revision's sign-off
-# when its round ends, so that the three runs overlap. Each variant's own checks run beside its sign-off run,
-# each into its own log, and every one runs even when another fails.
+# when its round ends. Each variant's own checks run beside its sign-off run, each into its own log, and every
+# one runs even when another fails. Only one sign-off run goes at a time: each holds up to 12 GB, and two of
+# them beside an ECO round ran the machine's 48 GB out. The rounds are in series anyway, so the wait costs
+# little.
 SIGNOFF_VARIANTS := base eco1 eco2
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_CONFIG_base := $(SIGNOFF_CONFIG)
@@ -131,7 +133,8 @@ signoff-variant:
 	      echo $$? > $(SIGNOFF_VARIANT_LOGS)/$$check.status ) & \
 	done; \
 	echo "signoff: $(SIGNOFF_VARIANT) sign-off run started, log in $(SIGNOFF_VARIANT_LOGS)/signoff.log"; \
-	signoff run $(SIGNOFF_CONFIG_$(SIGNOFF_VARIANT)) > $(SIGNOFF_VARIANT_LOGS)/signoff.log 2>&1; \
+	flock $(SIGNOFF_LOGS)/signoff.lock signoff run $(SIGNOFF_CONFIG_$(SIGNOFF_VARIANT)) \
+	    > $(SIGNOFF_VARIANT_LOGS)/signoff.log 2>&1; \
 	echo $$? > $(SIGNOFF_VARIANT_LOGS)/signoff.status; \
 	wait; \
 	echo "signoff_$(SIGNOFF_VARIANT) $$(( $$(date +%s) - start )) s, own checks beside it, ended $$(date -u +%FT%TZ)" \
@@ -155,7 +158,7 @@ signoff-summary:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: passed, $(SIGNOFF_VARIANTS)"
 
-# Judge each variant's database against the release bars, side by side
+# Judge each variant's database against the release bars, one run at a time for the memory
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_LOGS)/release
@@ -163,10 +166,9 @@ release:
 	    case $$variant in base) config=$(SIGNOFF_CONFIG_base);; eco1) config=$(SIGNOFF_CONFIG_eco1);; \
 	        eco2) config=$(SIGNOFF_CONFIG_eco2);; esac; \
 	    echo "release: $$variant started, log in $(SIGNOFF_LOGS)/release/$$variant.log"; \
-	    ( signoff run $$config --release --out build/signoff/release_$$variant > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOGS)/release/$$variant.status ) & \
+	    signoff run $$config --release --out build/signoff/release_$$variant > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/release/$$variant.status; \
 	done; \
-	wait; \
 	failed=; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	    echo "release: $$variant: $$(tail -1 $(SIGNOFF_LOGS)/release/$$variant.log)"; \

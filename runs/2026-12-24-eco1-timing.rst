@@ -120,6 +120,13 @@ runs). Its sign-off run found more than the setup miss:
            fail registers: 32 of 11538 registers' next states differ from the synthesised netlist:
            g_lane[0].u_lane.g_change[0].stored[8], g_lane[0].u_lane.g_change[10].stored[8], ... and 27 more
 
+That run was then ended by the kernel at 916 s (``Out of memory: Killed
+process ... (python3) ... anon-rss:11925060kB``), beside the base's
+``--record`` run, the eco2 round and the views, before its timing, IR, DRC,
+LVS and RTL checks had reported. ``make signoff`` therefore runs one sign-off
+run at a time since d01a344's successor, and the eco1 run was started again
+on its own.
+
 The netlist is wrong at bit 8 of the I change in every column. The patch
 keeps the old driver of a buffer tree's root where the new function equals
 the old one on its random patterns, and bit 8 of the halved change equals

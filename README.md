@@ -97,8 +97,9 @@ Closed:
 - ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
   patches in `eco/`, with their benches passing (`make eco-bench`).
 - `make signoff` builds the base, runs the ECO scripts `make eco1` and
-  `make eco2` on the routed database and signs off the three variants with
-  overlapping sign-off runs; `make release` applies the release bars to each.
+  `make eco2` on the routed database and signs off the three variants, one
+  sign-off run at a time beside the rounds; `make release` applies the
+  release bars to each.
   The ECO scripts work by query, put their new flip-flops on existing clock
   leaves and into their scan chains, and route incrementally with no router
   violation (their results are not yet correct, see Open).
@@ -119,8 +120,8 @@ Open:
 - The current flow (timing-driven placement) has not yet run as one
   `make signoff` from a fresh clone: its base was built with `make repair`,
   then signed off by a later `make signoff` in the same folder, with its stages
-  at 8 threads up to the first repair stage and 12 after. The `--record` run
-  on that database had not finished when this was written.
+  at 8 threads up to the first repair stage and 12 after. A `--record` run
+  on the same database then passed (28 checks) and renewed `runs/signoff.csv`.
 - `make release` has not run on the three variants; the base's release bars
   were met at 2ba8800.
 - The eco2 round rewrites the wires of most nets although it reconnects under
@@ -184,8 +185,8 @@ of 20 minutes.
 | `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) and require every SRAM memory enable to stay low at each clock edge of its port |
 | `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, or one SRAM enable tied high (`SCAN_SHIFT_BREAK=swap`, `cut` or `enable`), which must fail |
 | `make eco1`, `make eco2` | the ECO scripts on the routed database: `eco1` from the repair stage's result, `eco2` from `eco1`'s, each with its synthesis of the patched RTL, incremental placement and routing, its own extraction check and GDS |
-| `make signoff` | every stage to GDS, the repair stage and both ECO rounds, then for each variant its own checks beside its whole sign-off run, the three runs overlapping; stage times in `build/flow/stage_times.txt` |
-| `make release` | the sign-off run with the release bars for each variant, side by side |
+| `make signoff` | every stage to GDS, the repair stage and both ECO rounds, then for each variant its own checks beside its whole sign-off run, one sign-off run at a time beside the rounds; stage times in `build/flow/stage_times.txt` |
+| `make release` | the sign-off run with the release bars for each variant, one after another |
 
 `build/` holds every result and is not committed. Tools: the machine's
 `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys
