@@ -124,7 +124,7 @@ That run was then ended by the kernel at 916 s (``Out of memory: Killed
 process ... (python3) ... anon-rss:11925060kB``), beside the base's
 ``--record`` run, the eco2 round and the views, before its timing, IR, DRC,
 LVS and RTL checks had reported. ``make signoff`` therefore runs one sign-off
-run at a time since d01a344's successor, and the eco1 run was started again
+run at a time since 79ec0b8, and the eco1 run was started again
 on its own.
 
 The netlist is wrong at bit 8 of the I change in every column. The patch
