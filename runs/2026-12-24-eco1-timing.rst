@@ -136,3 +136,15 @@ never run through ``equiv``, so the error showed here first. The frozen
 table's patterns were written from a development round's names, and this
 build moved cells that the legalizer had named differently (``hold*``,
 ``place*``). Each item stands in ``signoff/pending``.
+
+The eco2 round
+--------------
+
+The ECO 2 script ran on eco1's result in the same ``make signoff``
+(1,617 s): 2 new flip-flops (``write_saturated`` in the lane and the status
+flag in ``u_regs``) on existing clock leaves, 20 cells added, 6 removed,
+none moved, no router violation, hold +0.051 ns and setup -1.729 ns, the
+miss it inherits from eco1. Its own extraction shows one slew and one
+capacitance pin over. It counts 87,692 rerouted nets against a few dozen
+reconnected ones, so the round's detailed routing rewrote wires that it had
+not released; the cause is not found.
