@@ -148,3 +148,28 @@ miss it inherits from eco1. Its own extraction shows one slew and one
 capacitance pin over. It counts 87,692 rerouted nets against a few dozen
 reconnected ones, so the round's detailed routing rewrote wires that it had
 not released; the cause is not found.
+
+Sign-off of the revisions
+-------------------------
+
+The eco1 run, started again on its own, was ended by the kernel too, at
+1,204 s beside the eco2 run and a CI run (``anon-rss:11628728kB``), after its
+``rtl`` check had confirmed the error that ``equiv`` finds (30 registers, all
+bit 8 of the change registers). Its timing, IR, DRC and LVS checks did not
+report. The eco2 run reported before the end of this session:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 661 s
+           fail placement: 2 changes: eco1_cell_755 (removed), eco1_tie_483 (removed)
+   FAIL  gatesim      23 of 24 items passed, 972 s
+           fail final/test=review: ... SATURATED after writing 1: STATUS reads 00000100, expected 00000000
+   FAIL  electrical   11 of 19 items passed, 973 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst g_residual[3].u_bank.u_macro/B_ADDR[6] 1.151 ns (at most 0.5952)
+   FAIL  equiv        5 of 6 items passed, 1145 s
+           fail registers: 1 of 11540 registers' next states differ from the synthesised netlist: u_regs.saturated
+   PASS  ir           2 of 2 items passed, 1750 s
+
+So the ECO 2 patch is wrong at the status flag's clear as well, and its round
+left a residual bank's address pin with a slow slew. Each item stands in
+``signoff/pending``.
