@@ -1,6 +1,8 @@
 # Iapetus-DFE sign-off configuration, revision eco1 (damped soft refresh)
 
-include = "signoff/iapetus_dfe.limits.toml"
+# The [frozen] table and the cell goal are written by the eco1 round (flow/scripts/eco_frozen.py) from its
+# own list of changes: see the end of this file.
+include = ["signoff/iapetus_dfe.limits.toml", "build/flow/results/ihp-sg13g2/iapetus_dfe/eco1/eco1_frozen.toml"]
 name = "iapetus_dfe_eco1"
 design = "build/eco/eco1/design.json"
 patience = 4
@@ -85,31 +87,9 @@ names = ["s_axis_tap_tdata[11]", "s_axis_tap_tdata[12]", "s_axis_tap_tdata[13]",
 reason = "bits 15 to 11 of a tap word are a zero field that the tap table ignores"
 
 # Layout against the signed-off base
-# The macros, pins, registers and clock tree stay as they were. Synthesized gates and the flow's buffers near
-# the patch may be removed, resized or moved by legalization, so their name patterns are excepted and their
-# moves counted by the goal below. The RTL registers named here are the four new flip-flops, which join
-# existing clock leaves, and the registers that synthesis had merged with them, which keep their places but
-# lose the merged function.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/iapetus_dfe/repair/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "_*_",
-    "fanout*",
-    "rebuffer*",
-    "wire*",
-    "g_lane[0].u_lane.new_symbol[7]$_DFF_P_",
-    "g_lane[0].u_lane.new_symbol[15]$_DFF_P_",
-    "g_lane[0].u_lane.g_symbol_bank[0].u_bank.write_data_q[7]$_DFF_P_",
-    "g_lane[0].u_lane.g_symbol_bank[0].u_bank.write_data_q[15]$_DFF_P_",
-    "g_lane[0].u_lane.soft_data[23]$_DFF_P_",
-    "u_soft_out.write_data[11]$_DFF_P_",
-    "u_soft_out.write_data[23]$_DFF_P_",
-]
-reason = "eco1 is a script on the routed database: the gates of the replaced logic are removed, resized cells are legalized beside their old places, and the new flip-flops join existing clock leaves"
-
-# Cells added plus cells moved
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 400
+# The included [frozen] table keeps ports, pins, pin order, outline, clock tree and placement of the start
+# database. Its exceptions are the round's own list of the cells that it removed, moved (legalized after a
+# resize) or renamed, and of the new flip-flops, each by its exact name, so that frozen fails on any change that
+# the round did not record, and on a recorded change that did not happen. Its goal holds cells added plus cells
+# moved at or below 400. Name patterns served less well: the flow's buffer names that a round moves differ
+# from one build to the next, and sign-off fails an exception that matches nothing.

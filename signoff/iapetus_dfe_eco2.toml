@@ -1,6 +1,8 @@
 # Iapetus-DFE sign-off configuration, revision eco2 (damped soft refresh and cancellation saturation flag)
 
-include = "signoff/iapetus_dfe.limits.toml"
+# The [frozen] table and the cell goal are written by the eco2 round (flow/scripts/eco_frozen.py) from its
+# own list of changes: see the end of this file.
+include = ["signoff/iapetus_dfe.limits.toml", "build/flow/results/ihp-sg13g2/iapetus_dfe/eco2/eco2_frozen.toml"]
 name = "iapetus_dfe_eco2"
 design = "build/eco/eco2/design.json"
 patience = 4
@@ -85,22 +87,9 @@ names = ["s_axis_tap_tdata[11]", "s_axis_tap_tdata[12]", "s_axis_tap_tdata[13]",
 reason = "bits 15 to 11 of a tap word are a zero field that the tap table ignores"
 
 # Layout against eco1
-# The macros, pins, registers and clock tree stay as they were in eco1. Synthesized gates near the patch may be
-# removed, so their name pattern is excepted; the flow's buffers are not, because the eco2 round leaves them all
-# in place and sign-off fails an exception that matches nothing. The two registers named here are the new
-# flip-flops, which join existing clock leaves.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/iapetus_dfe/eco1/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "_*_",
-    "g_lane[0].u_lane.write_saturated$_DFF_P_",
-    "u_regs.saturated$_DFF_PN0_",
-]
-reason = "eco2 is a script on the routed database of eco1: the gates of the replaced logic are removed, resized cells are legalized beside their old places, and the new flip-flops join existing clock leaves"
-
-# Cells added plus cells moved
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 400
+# The included [frozen] table keeps ports, pins, pin order, outline, clock tree and placement of the start
+# database. Its exceptions are the round's own list of the cells that it removed, moved (legalized after a
+# resize) or renamed, and of the new flip-flops, each by its exact name, so that frozen fails on any change that
+# the round did not record, and on a recorded change that did not happen. Its goal holds cells added plus cells
+# moved at or below 400. Name patterns served less well: the flow's buffer names that a round moves differ
+# from one build to the next, and sign-off fails an exception that matches nothing.

@@ -288,6 +288,7 @@ class Values:
         self.supports = {}
         self.functions = {}
         self.aliases = {}
+        self.cuts = {}
 
     @staticmethod
     def pattern(key):
@@ -302,6 +303,8 @@ class Values:
         """The port, state output or constant that a net is, or None where a gate drives it."""
         if net in ("'1", "'0"):
             return net
+        if net in self.cuts:
+            return self.cuts[net]
         driver = self.netlist.driver.get(net)
         if driver is None:
             return f"undriven:{net}"
@@ -590,6 +593,7 @@ class Patch:
         self.realized = {}
         self.matches = {}
         self.extra_matches = []
+        self.constant_matches = {}
         self.extra_loads = {}
         self.lost_loads = {}
         self.moved_to = {}
@@ -718,7 +722,11 @@ class Patch:
             self.matches.setdefault(net, target)
             self.extra_matches.append((net, target))
             return target
-        if value in (0, MASK):
+        # A net whose patterns are all 0 or all 1 is tied off only once that is proved: a term that patterns
+        # never set (ECO 1's damped change of -1) is not a constant
+        if value in (0, MASK) and net not in self.unmatched:
+            if self.synth_values.leaf(net) not in ("'1", "'0"):
+                self.constant_matches[net] = "'1" if value == MASK else "'0"
             return ("constant", value == MASK)
         if candidates:
             target = self.choose(candidates, reference)
@@ -1266,6 +1274,114 @@ def buffer_fanout(patch, edits, places, database):
     return added
 
 
+# Proof of the whole patch
+# The edits are applied to a copy of the database, and every changed endpoint, every new flip-flop's inputs and
+# every flip-flop or port whose connection the patch touched are proved equal to synthesis. Nets that the build
+# rounds proved equal (or that are buffered copies of one leaf) are first cut points on both sides, so that the
+# proof covers the new logic and its joins; a refuted or undecided pair stops the round before any edit is
+# applied.
+
+def patched_netlist(database, patch, edits, removed):
+    """The database with the edits applied in the order in which eco_round.tcl applies them: renames, new
+    cells, connections, removals. Instances go by their plain names, as the edits name them."""
+    netlist = Netlist(database.cells)
+    for name, pins in database.instances.items():
+        netlist.instances[name] = dict(pins)
+        netlist.masters[name] = database.masters[name]
+        netlist.raw[name] = database.raw[name]
+        if name in database.directions:
+            netlist.directions[name] = database.directions[name]
+    netlist.ports = dict(database.ports)
+    renamed = {}
+    for old, new in sorted(patch.renames.items()):
+        if new in netlist.instances:
+            fail(f"{old} is renamed {new}, which names another cell")
+        for table in (netlist.instances, netlist.masters, netlist.raw, netlist.directions):
+            if old in table:
+                table[new] = table.pop(old)
+        renamed[old] = new
+    for name, cell in patch.cells.items():
+        if plain(name) in netlist.instances:
+            fail(f"new cell {name} has the name of a kept cell")
+        netlist.instances[plain(name)] = {}
+        netlist.masters[plain(name)] = cell["master"]
+        netlist.raw[plain(name)] = name
+    for owner, pin, net in edits:
+        name = plain(owner)
+        if name not in netlist.instances:
+            fail(f"an edit names {owner}, which is neither kept nor new")
+        netlist.instances[name][pin] = net
+    for name in removed:
+        if name not in netlist.instances:
+            fail(f"the patch removes {name}, which is not there")
+        for table in (netlist.instances, netlist.masters, netlist.raw, netlist.directions):
+            table.pop(name, None)
+    netlist.index()
+    return netlist, renamed
+
+
+def prove_patch(patch, edits, removed, folder):
+    database, synth = patch.database, patch.synth
+    patched, renamed = patched_netlist(database, patch, edits, removed)
+    patched_values = Values(patched)
+    patched_values.aliases = {new: old for old, new in renamed.items()}
+    for owner, flop in patch.flops.items():
+        patched_values.aliases[plain(flop["name"])] = f"{owner}#new"
+    cut_synth = {}
+    cut_patched = {}
+    for net, target in patch.proved_matches:
+        cut_synth[net] = f"cut:{target}"
+        cut_patched[target] = f"cut:{target}"
+    pairs = []
+    for owner, pin, net in patch.changed + patch.doubtful:
+        if owner == "port":
+            pairs.append((net, patched.ports[pin][1], f"port {pin}"))
+        else:
+            name = renamed.get(owner, owner)
+            pairs.append((net, patched.instances[name][pin], f"{name}/{pin}"))
+    for owner, flop in patch.flops.items():
+        for pin, net in sorted(synth.instances[owner].items()):
+            if synth.direction(owner, pin) == "input" and pin != "CLK":
+                pairs.append((net, patched.instances[plain(flop["name"])][pin], f"{owner}/{pin}"))
+    # Every kept flip-flop input and output port that the edits reconnected
+    touched = {(plain(owner), pin) for owner, pin, _ in edits}
+    holder_of = {held: name for name, held in patch.holder.items() if held is not None}
+    for name, pin in sorted(touched):
+        if name in patch.cells or plain(name) in {plain(cell) for cell in patch.cells}:
+            continue
+        if name not in database.instances or not database.is_state(name) or database.is_block(name):
+            continue
+        synth_name = holder_of.get(name)
+        if synth_name is None or pin not in synth.instances.get(synth_name, {}) or pin == "CLK":
+            continue
+        patched_name = renamed.get(name, name)
+        pairs.append((synth.instances[synth_name][pin], patched.instances[patched_name][pin], f"{patched_name}/{pin}"))
+    pairs = list({(net, target): label for net, target, label in pairs}.items())
+    view = argparse.Namespace(synth=synth, synth_values=Values(synth), database=patched, database_values=patched_values)
+    view.synth_values.aliases = patch.synth_values.aliases
+    view.synth_values.cuts = cut_synth
+    patched_values.cuts = cut_patched
+    # Cut points make a proof short but can fail it falsely, since the solver may give a cut a value that its
+    # own cone cannot take. A pair that fails with cuts is proved again on whole cones.
+    verdicts = prove(view, [pair for pair, _ in pairs], folder, timeout=1200)
+    again = [index for index, verdict in enumerate(verdicts) if verdict is not True]
+    if again:
+        progress(f"patch proof: {len(again)} of {len(pairs)} points fail with cut points, proved again on whole cones")
+        view.synth_values.cuts = {}
+        patched_values.cuts = {}
+        view.synth_values.values, view.synth_values.supports = {}, {}
+        patched_values.values, patched_values.supports = {}, {}
+        for index, verdict in zip(again, prove(view, [pairs[index][0] for index in again], folder, timeout=1200)):
+            verdicts[index] = verdict
+    misses = [(label, verdict) for (_, label), verdict in zip(pairs, verdicts) if verdict is not True]
+    for label, verdict in misses[:40]:
+        progress(f"patch proof: {label} {'differs from synthesis' if verdict is False else 'undecided'}")
+    if misses:
+        fail(f"the patched netlist is not proved equal to synthesis at {len(misses)} of {len(pairs)} points")
+    progress(f"patch proof: {len(pairs)} points of the patched netlist proved equal to synthesis")
+    return len(pairs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compute a functional patch of a routed database from the new synthesis")
     parser.add_argument("--liberty", action="append", required=True)
@@ -1294,7 +1410,9 @@ def main():
     # Settle the endpoints whose patterns agree but whose cones reach other leaves
     # Random patterns rarely hit a change behind a wide decode (an address compare). An endpoint whose cone
     # reaches a new or removed flip-flop counts as changed. The others are proved one by one; where a proof
-    # is undecided (a multiplier's cone), the endpoint stays as it is and is left to the equivalence check.
+    # is undecided, the endpoint counts as changed and takes the synthesized logic, which is right by
+    # construction. Left as it was, such an endpoint would go unpatched where patterns miss the change (the
+    # sign bit of ECO 1's halved change differs from the old one only for a change of -1).
     for owner, pin, net in patch.doubtful:
         other = database.ports[pin][1] if owner == "port" else database.instances[owner][pin]
         gates, leaves, names = [], {}, {}
@@ -1311,9 +1429,9 @@ def main():
             verdict = False
         else:
             verdict = prove(patch, [(net, other)], arguments.work, timeout=120)[0]
-        state = {True: "proved equal", False: "changed", None: "undecided, left as it is"}[verdict]
+        state = {True: "proved equal", False: "changed", None: "undecided, patched from synthesis"}[verdict]
         progress(f"endpoint {owner}/{pin} reaches other leaves: {state}")
-        if verdict is False:
+        if verdict is not True:
             patch.changed.append((owner, pin, net))
 
     progress(f"{len(patch.changed)} changed endpoints, {len(patch.added)} new flip-flops, {len(patch.gone)} flip-flops gone")
@@ -1331,9 +1449,10 @@ def main():
         patch.build()
         pairs = [(net, target) for net, target in list(patch.matches.items()) + patch.extra_matches
                  if (net, target) not in proved and patch.needs_proof(net, target)]
+        pairs += [pair for pair in patch.constant_matches.items() if pair not in proved]
         pairs = list(dict.fromkeys(pairs))
         progress(f"round {round_number}: {len(patch.cells)} new cells, {len(patch.matches)} matched nets, "
-                 f"{len(pairs)} to prove")
+                 f"{len(patch.constant_matches)} constant nets, {len(pairs)} to prove")
         if not pairs:
             break
         verdicts = prove(patch, pairs, arguments.work, timeout=600)
@@ -1345,6 +1464,8 @@ def main():
         patch.unmatched.update(net for net, _ in refuted)
     else:
         fail("matches were still refuted after 20 rounds")
+    patch.proved_matches = [(net, target) for net, target in dict.fromkeys(list(patch.matches.items()) + patch.extra_matches)
+                            if (net, target) in proved or not patch.needs_proof(net, target)]
 
     # Count a net's arrival at the slow corner in gate delays where the database gives it
     def arrival_levels(net):
@@ -1482,6 +1603,9 @@ def main():
     spread(edits, places, database, {plain(flop['name']) for flop in patch.flops.values()})
     progress(f"{buffers} buffers for nets over the fanout limit of {FANOUT_LIMIT}")
 
+    # Prove the patched netlist before any edit is written
+    proved_points = prove_patch(patch, edits, set(removed), arguments.work)
+
     # Write the edits
     with open(arguments.edits, "w") as handle:
         for old, new in sorted(patch.renames.items()):
@@ -1502,6 +1626,7 @@ def main():
         handle.write(f"figure\tnew_cells\t{len(patch.cells)}\n")
         handle.write(f"figure\tmatched_nets\t{len(patch.matches)}\n")
         handle.write(f"figure\tremoved_cells\t{len(removed)}\n")
+        handle.write(f"figure\tproved_points\t{proved_points}\n")
     progress(f"{len(patch.cells)} new cells ({len(patch.flops)} flip-flops, {patch.ties} ties), "
              f"{len(patch.matches)} matched nets, {len(removed)} cells removed; edits in {arguments.edits}")
 
