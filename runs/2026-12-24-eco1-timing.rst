@@ -173,3 +173,52 @@ report. The eco2 run reported before the end of this session:
 So the ECO 2 patch is wrong at the status flag's clear as well, and its round
 left a residual bank's address pin with a slow slew. Each item stands in
 ``signoff/pending``.
+
+make signoff at 9d0323b (proved patch)
+--------------------------------------
+
+Build folder empty at the start of the day; base by ``make repair`` (12 threads), then ``make signoff``
+in the same folder. The round now proves its patched netlist against the synthesis of the patched RTL before
+any edit (``prove_patch`` in ``flow/scripts/eco_patch.py``). On the base at the tree stage, that proof
+refuted the earlier patch at the six nets of the bit-8 change tree; the counterexample was a damped change of
+-1 (new -32, old -31, soft refresh, second sweep), and the cause a synthesized net that no random pattern set,
+tied to 0 unproved. With constants proved, the patch passed.
+
+Round figures (``eco1_figures.txt`` / ``eco2_figures.txt`` of that run):
+
+==============================  ===========  ===========
+figure                          eco1         eco2
+==============================  ===========  ===========
+proved points                   127          20
+cells added                     282          18
+cells moved                     88           0
+cells added and moved           370          18
+cells removed                   8            4
+new flip-flops                  4            2
+nets reconnected                589          66
+nets rerouted                   1,026        87,701
+router violations               0            0
+setup before / after (ns)       +0.255 /     -1.352 /
+                                -1.352       -1.350
+hold before / after (ns)        +0.051 /     +0.049 /
+                                +0.049       +0.050
+==============================  ===========  ===========
+
+Sign-off verdicts of that run (last lines of ``build/signoff_logs/*/signoff.log``)::
+
+    SIGNOFF PASS iapetus_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL iapetus_dfe_eco1 (not signed off): 24 passed; failed: gatesim, equiv, rtl, frozen, electrical, record; open: slack; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL iapetus_dfe_eco2 (not signed off): 23 passed; failed: gatesim, equiv, frozen, routing, drc, record; open: slack, electrical; not applicable: rebuilt, levels, faults
+
+For eco1, gatesim, equiv, rtl, frozen and electrical failed only because their pending rows named misses that
+are gone ("nothing fails under the pending row"); their items passed. The rows are removed. What fails is
+setup (-1.352 ns, old_i[2] to g_change[26].stored[3], 592 endpoints) and the record (no row). For eco2, gatesim,
+equiv and frozen likewise passed; routing (19,334 minimum-area and 6 spacing violations), DRC (two M2.a, two
+M2.b) and one slew pin (residual bank 3 B_ADDR[6], 1.142 ns) fail.
+
+A structural ECO RTL (each halving as a shift plus a carried correction, bit k = x[k+1] ^ (sign & x[0..k]),
+the change kept with ``keep``) was checked exhaustively against the specification's rounding in Python (all
+new/old pairs, both damp states) and computed as a patch on the base at the tree stage: the latest estimated
+tree-root arrival fell from 11.05 to 10.66 ns (old roots up to 10.07 ns), but the patch took 468 cells and 52
+minutes, since its synthesis restructured unrelated logic whose endpoints the proofs could not decide within
+120 s each and were then patched. It was not committed; the setup miss stays open.

@@ -10,42 +10,40 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-The base figures below come from the build with timing-driven placement
-(run record `runs/2026-12-24-timing-driven-placement.rst`): a fresh clone with
-an empty `build/`, every stage to the repair stage, then `make signoff` at
-commit ea86f36, which ran the base's own scripts and the whole
-`signoff run signoff/iapetus_dfe.toml` in both modes at the slow, typical and
-fast corners beside the two ECO rounds. Every check passed except the record,
-since the placement change had moved setup slack, power, cell area and wire
-length by more than 2% of `runs/signoff.csv`; a `--record` run on the same
-database renewed the file (see Status). The last command that went through in
-one piece and ended in **SIGNOFF PASS** with every own script passing is the
-one-piece run at commit 2ba8800, before timing-driven placement
-(`runs/2026-12-24-one-piece.rst`, setup +0.088 ns, hold +0.042 ns); the base
-design is signed off on that run. The revisions `eco1` and `eco2` miss setup,
-the `eco1` netlist fails equivalence with its patched RTL, and neither is
-signed off (`runs/2026-12-24-eco1-timing.rst`, `signoff/pending`).
+The latest whole run is `make signoff` at commit 9d0323b on 2026-12-24, in a
+build folder that started empty that day: the base flow (timing-driven
+placement, 12 threads) to the repair stage by `make repair`, then
+`make signoff`, which signed off the base, ran both ECO rounds and signed off
+each revision. The base ended in **SIGNOFF PASS** (30 checks, record 16 of 16)
+with every own script passing: setup +0.395 ns and hold +0.051 ns, the same
+figures as the timing-driven build at ea86f36
+(`runs/2026-12-24-timing-driven-placement.rst`), whose full per-corner figures
+the table gives. The revisions are not signed off: `eco1` is now equivalent to
+its patched RTL (equiv, rtl, gatesim and frozen pass) but misses setup by
+1.352 ns; `eco2` passes equiv, gatesim and frozen too, but carries that miss
+and its round damaged the routing (see Open, `signoff/pending` and
+`runs/2026-12-24-eco1-timing.rst`).
 
 ## Targets and results
 
-| Target | Specification | Base, timing-driven build (ea86f36) | `eco1`, same build (`eco2` not yet judged) |
+| Target | Specification | Base, timing-driven build (ea86f36; same figures at 9d0323b) | `eco1`, make signoff at 9d0323b |
 |---|---|---|---|
-| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | -1.72 ns at the slow corner on the change registers (round's own extraction); a miss, see Status |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | -1.352 ns at the slow corner, 592 endpoints at the change registers; a miss (`eco2`: -1.350 ns) |
 | Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | not yet read |
-| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | fast +0.049 ns (round's own extraction) |
+| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | +0.049 ns (sign-off) |
 | 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged (bench of the revision, 12 of 12 runs) |
 | Lanes | 1 to 2 | 1 (see below) | 1 |
-| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 273 cells added, 8 removed, 4 new flip-flops |
+| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 282 cells added, 8 removed, 4 new flip-flops (`eco2`: 18 added, 4 removed, 2 new flip-flops) |
 | Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | same outline (frozen) |
 | Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 51.2% final (1.552 mm2 of cells and 1.182 mm2 of macros, fill aside) | not yet read |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 1,030 nets rerouted |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 1,026 nets rerouted (`eco2`: 87,701 rerouted, routing and DRC fail, see Open) |
 | Antennas | 0 | 0 | 0 (sign-off) |
 | DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | not yet read |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 1 pin over: the new `new_symbol[7]` drives 302.5 fF against 300 fF |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over (`eco2`: 1, B_ADDR[6] of residual bank 3 at 1.142 ns) |
 | Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | not yet read |
 | Static IR drop per rail | 3% | worst rail 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | not yet read |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | RTL bench, coverage and mutants pass; the final netlist fails three damped bench runs and equivalence (bit 8 of every change register) |
-| ECO size | at most 400 cells added or moved per ECO | none | 361 added and moved (273 added, 88 moved) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | RTL bench, gate-level bench (`gatesim`), `equiv` and `rtl` pass, for `eco2` too |
+| ECO size | at most 400 cells added or moved per ECO | none | 370 added and moved (282 added, 88 moved); `eco2` 18 |
 | Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | 16 chains, 11,538 of 11,538 flip-flops; four-state passes on the synthesized and final netlists |
 
 ## Lane count
@@ -102,31 +100,38 @@ Closed:
   release bars to each.
   The ECO scripts work by query, put their new flip-flops on existing clock
   leaves and into their scan chains, and route incrementally with no router
-  violation (their results are not yet correct, see Open).
+  violation Before any edit, each round now proves its patched netlist equal to the
+  synthesis of the patched RTL at every changed endpoint and new flip-flop
+  (127 points for `eco1`, 20 for `eco2` at 9d0323b); the same proof refuted the
+  earlier `eco1` patch at bit 8 of the change registers, where a net that no
+  random pattern set had been tied to 0 unproved.
 
 Open:
-- The `eco1` netlist is not equal to the patched RTL: sign-off's `equiv`
-  finds bit 8 (the I sign) of all 32 change registers wrong, and the
-  netlist fails three damped bench runs in `gatesim`. The patch keeps the
-  buffer tree's old driver on that bit, which is wrong for a change of -1.
-  `frozen` fails too, since the except patterns do not match this build's
-  moved cells, and the new `new_symbol[7]` drives 2.5 fF over its limit. All
-  stand in `signoff/pending` (sign-off of `eco1` at ea86f36).
 - ECO 1 misses setup at the change registers, and `eco2` with it, since it is
-  built on `eco1`: -1.72 ns at the slow corner on the round's own extraction. The copied halving logic
-  stands five to seven gates behind the subtractor's late bits, where the
-  budget allows one multiplexer (`runs/2026-12-24-eco1-timing.rst`). Both
-  revisions stand in `signoff/pending`, and neither is signed off.
-- The current flow (timing-driven placement) has not yet run as one
-  `make signoff` from a fresh clone: its base was built with `make repair`,
-  then signed off by a later `make signoff` in the same folder, with its stages
-  at 8 threads up to the first repair stage and 12 after. A `--record` run
-  on the same database then passed (28 checks) and renewed `runs/signoff.csv`.
+  built on `eco1`: -1.352 ns at the slow corner, 592 endpoints (make signoff
+  at 9d0323b). The copied halving logic stands behind the subtractor's late
+  bits, where the budget allows about one gate
+  (`runs/2026-12-24-eco1-timing.rst`). A structural form of the ECO RTL
+  (shift plus a carried correction, the change kept as its own nets) brought
+  the estimated latest tree-root arrival from 11.05 to 10.66 ns in a patch
+  computation on the base at the tree stage, but took 468 cells, over the
+  budget, because its new synthesis restructured unrelated logic; it is not
+  used.
+- The eco2 round rewrites the wires of most nets (87,701) although it
+  reconnects 66; at 9d0323b sign-off found 19,334 minimum-area and 6 spacing
+  violations and four DRC errors on its GDS. The cause is not found.
+- `eco2` leaves one slew miss at residual bank 3's B_ADDR[6] (1.142 ns against
+  0.5952 ns), on a net that its patch does not touch.
+- The revisions have no row in `runs/signoff.csv`: a `--record` run waits
+  until each passes but for the record.
+- The current flow has run from an empty build folder at 12 threads
+  throughout, but as `make repair` then `make signoff` in that folder (9d0323b),
+  not as one `make signoff` from a fresh clone; base stage times in
+  `build/flow/stage_times.txt` of that run: synth 70 s, global place 300 s,
+  CTS 491 s, route 1,749 s, final 280 s, repair 2,148 s; base sign-off 1,186 s,
+  eco1 round 1,659 s, eco2 round 1,265 s.
 - `make release` has not run on the three variants; the base's release bars
   were met at 2ba8800.
-- The eco2 round rewrites the wires of most nets although it reconnects under
-  a hundred (55,838 rerouted nets by sign-off's count on a development round);
-  the cause is not found.
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
