@@ -70,11 +70,17 @@ variant stands:
   which the change moved as intended (setup +0.395 ns against +0.088 ns);
   ``runs/signoff.csv`` was then renewed on that database
   (``runs/2026-12-24-timing-driven-placement.rst``).
-- ``eco1`` is routed and clean of router violations and antennas, with its
-  new flip-flops in the scan chains, but its netlist differs from its RTL at
-  bit 8 of the I change registers, and it misses setup by 1.7 ns at the
-  change registers (``runs/2026-12-24-eco1-timing.rst``).
-- ``eco2`` is built on ``eco1`` and carries its misses.
+- The base of the current flow passed sign-off again at 9d0323b (SIGNOFF
+  PASS, 30 checks, record 16 of 16), built from an empty build folder by
+  ``make repair`` and ``make signoff``.
+- ``eco1`` (make signoff at 9d0323b) is routed with no router violation, its
+  netlist is equivalent to its patched RTL (equiv, rtl and the gate-level
+  bench pass), frozen and electrical pass, and 370 cells were added or moved;
+  it misses setup by 1.352 ns at the change registers
+  (``runs/2026-12-24-eco1-timing.rst``).
+- ``eco2`` is built on ``eco1`` and carries its setup miss; equiv, gatesim and
+  frozen pass, but its round rewrote most wires and routing, DRC and one slew
+  pin fail.
 
 Open items
 ----------
@@ -82,10 +88,11 @@ Open items
 ``signoff/pending`` lists every miss of a sign-off check with its figure, and
 the README's Status section lists the rest with their reasons. The main ones:
 
-- The ECO 1 patch must be mended: the sign bit of the halved change, then a
-  structure that adds one multiplexer after the subtractor's latest bit, or a
-  change of the ECO's RTL that moves the halving off that path.
-- The frozen tables of both revisions must be matched to the names of the
-  cells that their rounds move.
+- ECO 1's setup: its patch is now proved correct, but the copied halving
+  sits behind the subtractor's late bits; a structure with about one gate
+  after the latest bit, or a change of the ECO's RTL that moves the halving
+  off that path, is needed.
+- The eco2 round's routing: it rewrites most wires, and routing and DRC fail
+  on its GDS; one slew pin is over.
 - The current flow must run once as ``make signoff`` from a fresh clone, then
   ``make release``.
