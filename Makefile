@@ -48,8 +48,8 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
-# Model self-test and the function checks of sign-off
-ci-function: model-test
+# Model self-test, the ECO patch prover's self-test and the function checks of sign-off
+ci-function: model-test eco-patch-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # Flow through global placement, then its checks side by side

@@ -195,7 +195,8 @@ ECO plan
 --------
 
 The ECO plan (both functional changes after netlist freeze) was reviewed in the
-same way against the requirements. Findings E1 to E15 come from that review.
+same way against the requirements. Findings E1 to E15 come from that review;
+E16 comes from the sign-off run of the first ECO 1 netlist.
 Every fix is part of the ECO plan or of the revisions' RTL and testbench
 patches in ``eco/``, whose runs are those of ``make eco-bench VARIANT=eco1`` or
 ``eco2``.
@@ -327,3 +328,19 @@ patches in ``eco/``, whose runs are those of ``make eco-bench VARIANT=eco1`` or
      - The results directory ``eco3`` reads as a third ECO.
      - The plan calls it the base's third repair round and gives its path.
      - ECO plan
+   * - E16
+     - high
+     - Halving the change in front of the change buffer misses setup by 1.35 ns
+       at the buffer's registers (``make signoff`` at 9d0323b): the
+       subtractor's sign is its latest bit, every halved bit depends on it,
+       and each bit drives a tree of 32 registers behind it.
+     - The buffer keeps the whole change and, in a new bit 18 of each entry,
+       whether its refresh was damped. The halving is done where the
+       cancellation reads the entry, in front of ``dx_word``, whose path has
+       about 2.5 ns of slack. The written symbol's two roundings are summed
+       beside the subtractor, and a comparison of the new and old symbols of
+       its own selects between them, so that the subtractor's sign takes no
+       new load.
+     - bench ``modulation``, ``review`` and ``pairing`` on the revision
+       (damped frames, changes of -1 and odd negative changes), equivalence of
+       the revision's netlist with its RTL, sign-off timing of the revision

@@ -31,8 +31,9 @@ RTL change
 ~~~~~~~~~~
 
 The change sits in the refresh stage of ``dfe_lane``, the stage in which
-``scale_valid_q[5]`` is high for a column. That stage already holds every value
-that the change needs in registers, so no register is added:
+``scale_valid_q[5]`` is high for a column, and in the stage that reads the
+change buffer for the cancellation. The refresh stage already holds every value
+that the change needs in registers:
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +57,31 @@ that the change needs in registers, so no register is added:
      - unchanged
 
 The base forms ``new`` (the slicer output) and ``change = new - x_old`` (9 bits)
-from these registers. The revision adds, for each of I and Q:
+from these registers, and writes ``change`` into the change buffer entry of the
+column (``g_change[k].stored``, k = 0 to 31, behind one clock gate each). The
+cancellation reads an entry nine or more cycles later into ``dx_word``. The
+revision adds, for each of I and Q:
 
 - ``damp = frame_soft & param_sweep``,
-- ``applied = damp ? trunc(change / 2) : change``, which drives the 18 bits of
-  every ``g_change[k].stored`` (k = 0 to 31),
+- bit 18 of every change buffer entry, written with ``damp`` beside the change,
+  which stays whole in bits 0 to 17,
+- ``applied = damped ? trunc(change / 2) : change`` where the cancellation
+  reads the entry (module ``dfe_change_read``, in front of ``dx_word``), with
+  ``damped`` the entry's bit 18,
 - ``written = damp ? (new + x_old + change[8]) >>> 1 : new``, which drives
-  ``new_symbol``, the register of the symbol bank's write data.
+  ``new_symbol``, the register of the symbol bank's write data. Module
+  ``dfe_midpoint`` forms ``(new + x_old) >>> 1`` and the same plus the sum's
+  low bit, and its own comparison ``new < x_old`` selects between them, so
+  that the subtractor's sign, the latest net of the stage and the root of two
+  buffer trees, takes no new load.
+
+The cancellation therefore subtracts ``trunc(change / 2)`` for an entry whose
+refresh was damped and the whole change for any other entry, whatever sweep or
+refresh type holds when the entry is read. A first version halved the change
+before the change buffer; it missed setup by 1.35 ns at the buffer's registers,
+whose path from the subtractor had 0.4 ns of slack and a 0.66 ns buffer tree
+behind it (``runs/2026-12-24-eco1-timing.rst``). The read of the buffer has
+about 2.5 ns of slack in the base.
 
 ``written`` equals ``x_old + applied`` for every pair of 8-bit symbols: the
 midpoint of ``new`` and ``x_old`` is rounded down when the symbol rises and up
@@ -84,12 +103,13 @@ other refresh type cannot overlap a damped row.
 
 So the cancellation subtracts exactly the change that is written to the symbol
 bank. Every register that the change drives (``new_symbol``, ``soft_data``,
-``u_soft_out.write_data``, the symbol banks' input registers and
-``g_change[k].stored``) is a plain D flip-flop in the netlist (suffix
-``$_DFF_P_``) with no synchronous reset or enable in front of its D pin. The
-change registers are enabled through their clock gates, which stay as they
-are. ``trunc(change / 2)`` is formed as ``(change + (change[8] & change[0]))
->>> 1``: an odd negative change is moved up by one before the arithmetic shift.
+``u_soft_out.write_data``, the symbol banks' input registers and ``dx_word``)
+is a plain D flip-flop in the netlist (suffix ``$_DFF_P_``) with no synchronous
+reset or enable in front of its D pin. The new bit 18 of each entry is enabled
+through the entry's clock gate, which stays as it is. ``trunc(change / 2)`` is
+formed as ``(change + change[8]) >>> 1``, with the sign carried up bit by bit:
+an odd negative change is moved up by one before the arithmetic shift, and an
+even one is not changed by the carry.
 
 Rounding
 ~~~~~~~~
@@ -159,11 +179,19 @@ is -63 and the symbol is 31 - 31 = 0. These cases are in the model's self-test.
 Netlist change
 ~~~~~~~~~~~~~~
 
-The new logic sits between the existing subtractor and the registers. Each of
-the 18 ``change`` bits fans out to 32 change registers through a buffer tree.
-The script disconnects the root of each tree from its driver and drives it from
-the new logic, so no register pin is touched and the trees stay as they are.
-The same is done at the D pins of the ``new_symbol`` flip-flops.
+The change buffer's registers and their trees stay as they are. The new logic
+sits at three places: the 32 new flip-flops of bit 18 with the buffer tree of
+``damp``, the read of bit 18 and the halving between the buffer's read
+multiplexer and ``dx_word``, and the two midpoints with their selection in
+front of ``new_symbol``. The script reconnects the D pins of ``dx_word`` and
+``new_symbol`` to the new logic. The revision's synthesis keeps
+``dfe_change_read`` and ``dfe_midpoint`` as blocks of their own
+(``keep_hierarchy``), so that the read multiplexer's output and the symbols
+``new`` stay single nets that the patch starts from; each block is mapped
+again from its RTL for the fewest cells, and the netlist is then flattened
+(``flow/scripts/eco_flatten.tcl``). Synthesis merges the added logic with the
+logic around it otherwise, and the patch then copies the whole read multiplexer
+(540 gates in a trial) or the slicer.
 
 Registers merged by synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

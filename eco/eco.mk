@@ -22,7 +22,11 @@ ECO_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 	-j $(ECO_JOBS) --top-module iapetus_dfe_tb -o bench --x-initial unique --x-assign unique \
 	--output-groups 4 --output-split-cfuncs 1000
 
-.PHONY: eco-copy eco-bench eco-observable eco-base-runs eco-cells eco-check-variant
+.PHONY: eco-copy eco-bench eco-observable eco-base-runs eco-cells eco-check-variant eco-patch-test
+
+# The ECO patch's ABC prover on an equal and an unequal miter: each must give its verdict
+eco-patch-test:
+	$(PYTHON) flow/scripts/eco_patch.py --self-test $(ECO_BUILD)/patch_self_test
 
 eco-check-variant:
 	@case "$(VARIANT)" in eco1|eco2) ;; *) echo "eco: VARIANT must be eco1 or eco2, not $(VARIANT)"; exit 1;; esac
@@ -38,7 +42,10 @@ eco-copy: eco-check-variant
 	done
 	@$(PYTHON) -c 'import json, sys; \
 	    copy = sys.argv[1]; design = json.load(open("design.json")); \
-	    design["files"] = [copy + "/" + name for name in design["files"]]; \
+	    import glob, os; \
+	    added = sorted(os.path.relpath(path, copy) for path in glob.glob(copy + "/rtl/*.sv") \
+	                   if os.path.relpath(path, copy) not in design["files"]); \
+	    design["files"] = [copy + "/" + name for name in added + design["files"]]; \
 	    design["bench"]["files"] = [copy + "/" + name for name in design["bench"]["files"]]; \
 	    json.dump(design, open(copy + "/design.json", "w"), indent=2); print("eco: wrote " + copy + "/design.json")' $(ECO_COPY)
 
@@ -110,6 +117,7 @@ eco-cells:
 	$(call eco_cells,eco1,dfe_lane,$(ECO_CELL_FILES:%=$(ECO_BUILD)/eco2/rtl/%))
 	$(call eco_cells,base,dfe_regs,$(ECO_CELL_FILES:%=rtl/%))
 	$(call eco_cells,eco2,dfe_regs,$(ECO_CELL_FILES:%=$(ECO_BUILD)/eco2/rtl/%))
-	$(call eco_cells,added,eco1_delta,eco/eco_delta.sv)
+	$(call eco_cells,added,dfe_change_read,$(ECO_BUILD)/eco2/rtl/dfe_change_read.sv)
+	$(call eco_cells,added,dfe_midpoint,$(ECO_BUILD)/eco2/rtl/dfe_midpoint.sv)
 	$(call eco_cells,added,eco2_detect,eco/eco_delta.sv)
 	$(call eco_cells,added,eco2_regs,eco/eco_delta.sv)

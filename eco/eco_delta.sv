@@ -1,54 +1,5 @@
 // Logic added by each ECO on the netlist
 
-// Damped change and symbol of the refresh stage
-module eco1_delta (
-    input  logic              soft_mode,
-    input  logic              param_sweep,
-    input  logic signed [7:0] old_i,
-    input  logic signed [7:0] old_q,
-    input  logic signed [7:0] new_i,
-    input  logic signed [7:0] new_q,
-    input  logic signed [8:0] change_i,
-    input  logic signed [8:0] change_q,
-    output logic signed [8:0] applied_i,
-    output logic signed [8:0] applied_q,
-    output logic signed [7:0] written_i,
-    output logic signed [7:0] written_q
-);
-
-    function automatic logic signed [8:0] halve(input logic signed [8:0] change);
-        logic signed [8:0] biased;
-        biased = change + {8'd0, change[8]};
-        return biased >>> 1;
-    endfunction
-
-    function automatic logic signed [7:0] midpoint(input logic signed [7:0] target, input logic signed [7:0] old,
-                                                   input logic falling);
-        logic signed [8:0] total;
-        total = 9'(target) + 9'(old) + {8'd0, falling};
-        return total[8:1];
-    endfunction
-
-    logic damp;
-
-    assign damp = soft_mode & param_sweep;
-
-    always_comb begin
-        if (damp) begin
-            applied_i = halve(change_i);
-            applied_q = halve(change_q);
-            written_i = midpoint(new_i, old_i, change_i[8]);
-            written_q = midpoint(new_q, old_q, change_q[8]);
-        end else begin
-            applied_i = change_i;
-            applied_q = change_q;
-            written_i = new_i;
-            written_q = new_q;
-        end
-    end
-
-endmodule
-
 // Clamp detection rebuilt from the cancel stage's registers
 module eco2_detect (
     input  logic               clk,

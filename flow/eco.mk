@@ -13,16 +13,17 @@ ECO1_START ?= $(FINAL_RESULTS)/6_final.odb
 ECO2_START ?= $(call ECO_RESULTS,eco1)/6_final.odb
 ECO2_AFTER ?= $(call ECO_RESULTS,eco1)/eco1.done
 ECO_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_SCRIPTS)/eco_patch.py \
-    $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_frozen.py
+    $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_frozen.py $(FLOW_SCRIPTS)/eco_extract.tcl
+ECO_SYNTH_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco_flatten.tcl
 ECO1_PATCHES = $(sort $(wildcard $(FLOW_PROJECT)/eco/eco1/*))
 ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard $(FLOW_PROJECT)/eco/eco2/*))
 
 # A revision's synthesis follows its patches and the base's synthesis settings, and its round follows the
 # synthesis, the start database's stage and the ECO scripts.
 $(FLOW_STAMPS)/eco1_synth.sha: $(FLOW_STAMPS)/synth.sha FORCE
-	$(call flow_digest,eco1_synth,Synthesis,$(ECO1_PATCHES) $(wildcard $(ECO1_RTL)/*.sv),synth)
+	$(call flow_digest,eco1_synth,Synthesis,$(ECO1_PATCHES) $(wildcard $(ECO1_RTL)/*.sv) $(ECO_SYNTH_INPUTS),synth)
 $(FLOW_STAMPS)/eco2_synth.sha: $(FLOW_STAMPS)/synth.sha FORCE
-	$(call flow_digest,eco2_synth,Synthesis,$(ECO2_PATCHES) $(wildcard $(ECO2_RTL)/*.sv),synth)
+	$(call flow_digest,eco2_synth,Synthesis,$(ECO2_PATCHES) $(wildcard $(ECO2_RTL)/*.sv) $(ECO_SYNTH_INPUTS),synth)
 $(FLOW_STAMPS)/eco1.sha: $(FLOW_STAMPS)/repair.sha $(FLOW_STAMPS)/eco1_synth.sha FORCE
 	$(call flow_digest,eco1,ECO,$(ECO_INPUTS) $(FLOW_STAMPS)/eco1_synth.sha,repair)
 $(FLOW_STAMPS)/eco2.sha: $(FLOW_STAMPS)/eco1.sha $(FLOW_STAMPS)/eco2_synth.sha FORCE
@@ -38,9 +39,25 @@ define eco_synth
 	$(FLOW_ORFS) FLOW_VARIANT=$(1)_synth \
 	    VERILOG_FILES="$$(ls $(or $(ECO_RTL_$(1)),$(FLOW_PROJECT)/build/eco/$(1)/rtl)/*.sv | tr '\n' ' ')" \
 	    do-yosys-canonicalize do-yosys
+	mv $(call ECO_RESULTS,$(1)_synth)/1_2_yosys.v $(call ECO_RESULTS,$(1)_synth)/1_2_yosys_blocks.v
+	DESIGN_NAME=iapetus_dfe ECO_FLATTEN_IN=$(call ECO_RESULTS,$(1)_synth)/1_2_yosys_blocks.v \
+	    ECO_FLATTEN_OUT=$(call ECO_RESULTS,$(1)_synth)/1_2_yosys.v ECO_FLATTEN_LIBS="$(ECO_FLATTEN_LIBS)" \
+	    ECO_FLATTEN_RTL=$(or $(ECO_RTL_$(1)),$(FLOW_PROJECT)/build/eco/$(1)/rtl) \
+	    ECO_FLATTEN_WORK=$(call ECO_RESULTS,$(1)_synth)/kept ECO_FLATTEN_DONT_USE="$(ECO_FLATTEN_DONT_USE)" \
+	    ECO_FLATTEN_REMAP="$(ECO_FLATTEN_REMAP)" \
+	    yosys -q -c $(FLOW_SCRIPTS)/eco_flatten.tcl > $(call ECO_LOGS,$(1)_synth)/1_3_flatten.log 2>&1 \
+	    || { tail -20 $(call ECO_LOGS,$(1)_synth)/1_3_flatten.log; echo "flow: $(1) netlist not flattened"; exit 1; }
+	@grep 'eco_flatten:' $(call ECO_LOGS,$(1)_synth)/1_3_flatten.log
 	$(call flow_time_end,$(1)_synth)
 endef
 ECO_RTL_eco1 = $(ECO1_RTL)
+# Modules that an ECO keeps and that are mapped again for the fewest cells (see flow/scripts/eco_flatten.tcl)
+ECO_FLATTEN_REMAP = dfe_change_read dfe_midpoint
+# The cells that the platform keeps out of synthesis, for the mapping of the modules that an ECO keeps
+ECO_FLATTEN_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+ECO_FLATTEN_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 ECO_RTL_eco2 = $(ECO2_RTL)
 
 # Patch, route, report and stream a revision: $(1) revision, $(2) start database

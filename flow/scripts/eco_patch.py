@@ -599,6 +599,8 @@ class Patch:
         self.moved_to = {}
         self.flops = {}
         self.ties = 0
+        self.tie_nets = []
+        self.inverted_matches = {}
 
         # Nets inside a lifted tree and at a changed port take the new function, so none of them may stand for
         # an old value. A tree's root net keeps its driver and its old value, so the new logic can start from it
@@ -697,12 +699,35 @@ class Patch:
         self.reconnect(owner, "A", target, reference)
 
     def tie(self, high, reference):
+        # A tie cell serves up to the fanout limit of loads within 40 um of it: a new one, or one of the
+        # database's own tie cells, which hold one flip-flop's reset pin each
+        if not hasattr(self, "database_ties"):
+            master = {True: "sg13g2_tiehi", False: "sg13g2_tielo"}
+            self.database_ties = []
+            for owner, pins in self.database.instances.items():
+                for flag, name in master.items():
+                    if self.database.masters[owner] == name:
+                        net = pins.get("L_HI" if flag else "L_LO")
+                        if net is not None and self.database.places.get(owner) is not None:
+                            self.database_ties.append({"net": net, "high": flag, "reference": self.database.places[owner]})
+        nearby = [entry for entry in self.database_ties if entry["high"] == high
+                  and entry["net"] not in self.forbidden and self.loads_now(entry["net"]) < FANOUT_LIMIT
+                  and distance(entry["reference"], reference) < 40]
+        if nearby:
+            entry = min(nearby, key=lambda entry: distance(entry["reference"], reference))
+            self.extra_loads[entry["net"]] = self.extra_loads.get(entry["net"], 0) + 1
+            return entry["net"]
+        for entry in self.tie_nets:
+            if entry["high"] == high and entry["loads"] < FANOUT_LIMIT and distance(entry["reference"], reference) < 40:
+                entry["loads"] += 1
+                return entry["net"]
         name = self.new_name("tie")
         net = self.new_name("net")
         self.cells[name] = {"master": "sg13g2_tiehi" if high else "sg13g2_tielo", "reference": reference}
         self.nets.append(net)
         self.connects.append((name, "L_HI" if high else "L_LO", net))
         self.ties += 1
+        self.tie_nets.append({"net": net, "high": high, "reference": reference, "loads": 1})
         return net
 
     def realize(self, net, reference):
@@ -731,6 +756,21 @@ class Patch:
         if candidates:
             target = self.choose(candidates, reference)
             self.matches[net] = target
+            self.realized[net] = target
+            return target
+        # A database net that carries the complement takes an inverter, where synthesis merged the net into
+        # the gates that read it and only its complement was left (bits of ECO 1's slicer output)
+        inverted = [] if net in self.unmatched or self.synth_values.leaf(net) is not None else \
+            [other for other in self.by_value.get(value ^ MASK, []) if other not in self.forbidden]
+        if inverted:
+            source = self.choose(inverted, reference)
+            name = self.new_name("cell")
+            target = self.new_name("net")
+            self.nets.append(target)
+            self.cells[name] = {"master": INVERTER, "reference": reference}
+            self.connects.append((name, "Y", target))
+            self.connect_new(name, "A", source, reference)
+            self.inverted_matches[net] = source
             self.realized[net] = target
             return target
         leaf = self.synth_values.leaf(net)
@@ -836,6 +876,36 @@ def expression(netlist, net, prefix, names):
     return re.sub(r"[A-Za-z_]\w*", lambda match: names[(prefix, pins[match[0]])] if match[0] in pins else "1'b0", function)
 
 
+def abc_prove(source, folder, timeout, output=None):
+    """Prove the miter of eco_proof (every miss bit 0) with ABC's iprove: "proved", "failed" or "undecided".
+
+    With output, only that miss bit's cone is taken. Anything but ABC's own verdict line is undecided."""
+    aiger = os.path.join(folder, "proof.aig")
+    if os.path.exists(aiger):
+        os.remove(aiger)
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {source}; hierarchy -top eco_proof; proc; opt_clean; "
+                             f"techmap; opt -fast; aigmap; write_aiger -zinit {aiger}"],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    if result.returncode != 0 or not os.path.exists(aiger):
+        fail(f"the proof's AIG was not written: {result.stderr.strip()[-400:]}")
+    commands = f"read_aiger {aiger}; " + (f"strash; cone -O {output}; " if output is not None else "") + "iprove -N 12"
+    try:
+        result = subprocess.run(["yosys-abc", "-c", commands], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return "undecided"
+    if result.returncode != 0:
+        return "undecided"
+    lines = [line for line in result.stdout.splitlines() if "SATISFIABLE" in line or "UNDECIDED" in line]
+    if len(lines) != 1:
+        return "undecided"
+    if lines[0].startswith("UNSATISFIABLE"):
+        return "proved"
+    if lines[0].startswith("SATISFIABLE"):
+        return "failed"
+    return "undecided"
+
+
 def prove(patch, pairs, folder, timeout=900):
     """Prove pairs of nets equal with Yosys's SAT solver; returns one verdict a pair.
 
@@ -851,7 +921,7 @@ def prove(patch, pairs, folder, timeout=900):
         names = {}
         for net, target in pending:
             cone(patch.synth, patch.synth_values, net, "s", gates, leaves, names)
-            cone(patch.database, patch.database_values, target, "d", gates, leaves, names)
+            cone(patch.database, patch.database_values, target.removeprefix("!"), "d", gates, leaves, names)
         ports = [f"    input {name}" for name in leaves.values()] + [f"    output [{len(pending) - 1}:0] miss"]
         lines = ["module eco_proof (", ",\n".join(ports), ");"]
         lines += [f"    wire {names[gate]};" for gate in gates]
@@ -859,11 +929,17 @@ def prove(patch, pairs, folder, timeout=900):
             netlist = patch.synth if prefix == "s" else patch.database
             lines.append(f"    assign {names[(prefix, net)]} = {expression(netlist, net, prefix, names)};")
         for index, (net, target) in enumerate(pending):
-            lines.append(f"    assign miss[{index}] = {names[('s', net)]} ^ {names[('d', target)]};")
+            invert = "~" if target.startswith("!") else ""
+            lines.append(f"    assign miss[{index}] = {names[('s', net)]} ^ {invert}{names[('d', target.removeprefix('!'))]};")
         lines.append("endmodule")
         source = os.path.join(folder, "proof.v")
         with open(source, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        # ABC's SAT sweeping first: it proves two mappings of one multiplier where plain SAT runs out of time
+        if abc_prove(source, folder, timeout) == "proved":
+            for pair in pending:
+                verdicts[pair] = True
+            break
         result_file = os.path.join(folder, "proof.txt")
         if os.path.exists(result_file):
             os.remove(result_file)
@@ -880,9 +956,11 @@ def prove(patch, pairs, folder, timeout=900):
             break
         model = re.search(r"^\s*\\miss\s+\S+\s+\S+\s+([01]+)\s*$", text, re.M)
         if "model found: FAIL" not in text or model is None:
-            progress(f"the proof of {len(pending)} pairs was not decided in {timeout} s")
-            for pair in pending:
-                verdicts[pair] = None
+            # One pair at a time on ABC before a pair is left undecided
+            progress(f"the proof of {len(pending)} pairs was not decided in {timeout} s; ABC takes each pair")
+            for index, pair in enumerate(pending):
+                outcome = abc_prove(source, folder, timeout, output=index)
+                verdicts[pair] = {"proved": True, "failed": False}.get(outcome)
             break
         bits = model[1].rjust(len(pending), "0")
         differing = [pair for index, pair in enumerate(pending) if bits[len(bits) - 1 - index] == "1"]
@@ -997,6 +1075,10 @@ def depth(gates, start, outputs=None):
     return max((level(net) for net in gates), default=0)
 
 
+MUX_CELL = "sg13g2_mux2_2"
+INVERTER = "sg13g2_inv_1"
+
+
 def remap(patch, cells, liberty, dont_use, folder, levels):
     comb = {name for name, cell in patch.cells.items()
             if not cells[cell["master"]]["state"] and not cell["master"].startswith("sg13g2_tie")}
@@ -1033,7 +1115,23 @@ def remap(patch, cells, liberty, dont_use, folder, levels):
     with open(source, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     port_nets = {value: net for net, value in names.items() if value.startswith(("in", "out"))}
+    with open(os.path.join(folder, "copied_ports.txt"), "w") as handle:
+        for value, net in sorted(port_nets.items()):
+            handle.write(f"{value}\t{net}\t{levels(net):.1f}\n")
     options = " ".join(f"-dont_use {cell}" for cell in dont_use)
+
+    def copy_support(net, seen=None):
+        """The copy's inputs that reach net"""
+        seen = set() if seen is None else seen
+        if net in seen:
+            return set()
+        seen.add(net)
+        if net not in gates:
+            return {net}
+        found = set()
+        for source in gates[net]:
+            found |= copy_support(source, seen)
+        return found
 
     def map_copy(late):
         """Map the copy with each late input cofactored out, so that it enters through one multiplexer at the end."""
@@ -1049,13 +1147,29 @@ def remap(patch, cells, liberty, dont_use, folder, levels):
             connections += [f".{names[net]}({names[net]}_{suffix})" for net in outputs]
             wrapper.append(f"    eco_logic copy_{suffix} (" + ", ".join(connections) + ");")
 
-        def select(output, prefix):
+        # Each selection is a multiplexer cell that the mapper cannot take apart, so that the latest input
+        # stays one multiplexer from the output (a selection written as logic was mapped again into gates
+        # that took the late input at their first level).
+        muxes = []
+
+        def select(output, prefix, support):
             if len(prefix) == len(late):
                 return f"{output}_{''.join(str(bit) for bit in prefix)}"
+            if late[len(prefix)] not in support:
+                return select(output, prefix + (0,), support)
             control = names[late[len(prefix)]]
-            return f"({control} ? {select(output, prefix + (1,))} : {select(output, prefix + (0,))})"
-        wrapper += [f"    assign {names[net]} = {select(names[net], ())};" for net in outputs]
+            one, zero = select(output, prefix + (1,), support), select(output, prefix + (0,), support)
+            result = f"{output}_m{''.join(str(bit) for bit in prefix)}"
+            muxes.append(f"    wire {result};")
+            muxes.append(f"    eco_mux mux_{result} (.A0({zero}), .A1({one}), .S({control}), .X({result}));")
+            return result
+        for net in outputs:
+            top_net = select(names[net], (), copy_support(net))
+            wrapper += muxes
+            muxes.clear()
+            wrapper.append(f"    assign {names[net]} = {top_net};")
         wrapper.append("endmodule")
+        wrapper.append("(* blackbox *) module eco_mux (input A0, input A1, input S, output X); endmodule")
         top = os.path.join(folder, "cofactored.v")
         with open(top, "w") as handle:
             handle.write("\n".join(wrapper) + "\n")
@@ -1088,6 +1202,10 @@ def remap(patch, cells, liberty, dont_use, folder, levels):
                 assigns.append((plain(assign[1]), plain(assign[2])))
                 continue
             instance = re.fullmatch(r"(\S+) (\S+) \((.*)\)", statement)
+            if instance and instance[1] == "eco_mux":
+                connections = {pin: plain(net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", instance[3])}
+                new_gates.append((MUX_CELL, connections))
+                continue
             if not instance or instance[1] not in cells:
                 fail(f"cannot read the mapped statement {statement[:100]}")
             connections = {pin: plain(net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", instance[3])}
@@ -1382,7 +1500,31 @@ def prove_patch(patch, edits, removed, folder):
     return len(pairs)
 
 
+def self_test(folder):
+    """Run the ABC prover on two small miters, one equal and one not; each must give its verdict."""
+    os.makedirs(folder, exist_ok=True)
+    source = os.path.join(folder, "self_test.v")
+    cases = {"proved": "assign miss[0] = (a & b) ^ ~(~a | ~b);\n    assign miss[1] = (a ^ c) ^ (c ^ a);",
+             "failed": "assign miss[0] = (a & b) ^ (a | b);\n    assign miss[1] = 1'b0;"}
+    for expected, body in cases.items():
+        with open(source, "w") as handle:
+            handle.write(f"module eco_proof (input a, input b, input c, output [1:0] miss);\n    {body}\nendmodule\n")
+        verdict = abc_prove(source, folder, 60)
+        progress(f"self-test: {expected} case gives {verdict}")
+        if verdict != expected:
+            fail(f"self-test: the {expected} case gave {verdict}")
+        for index in range(2):
+            single = abc_prove(source, folder, 60, output=index)
+            wanted = "failed" if expected == "failed" and index == 0 else "proved"
+            if single != wanted:
+                fail(f"self-test: output {index} of the {expected} case gave {single}, not {wanted}")
+    progress("self-test passed")
+
+
 def main():
+    if sys.argv[1:2] == ["--self-test"]:
+        self_test(sys.argv[2] if len(sys.argv) > 2 else "build/eco_patch_self_test")
+        return
     parser = argparse.ArgumentParser(description="Compute a functional patch of a routed database from the new synthesis")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--database", required=True, help="netlist dump of the start database")
@@ -1390,6 +1532,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--remap", action="store_true",
+                        help="map the copied logic again for delay, with its latest inputs cofactored")
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output ports that layout rewires, as a regular expression")
     arguments = parser.parse_args()
@@ -1450,6 +1594,8 @@ def main():
         pairs = [(net, target) for net, target in list(patch.matches.items()) + patch.extra_matches
                  if (net, target) not in proved and patch.needs_proof(net, target)]
         pairs += [pair for pair in patch.constant_matches.items() if pair not in proved]
+        pairs += [(net, "!" + target) for net, target in patch.inverted_matches.items()
+                  if (net, "!" + target) not in proved]
         pairs = list(dict.fromkeys(pairs))
         progress(f"round {round_number}: {len(patch.cells)} new cells, {len(patch.matches)} matched nets, "
                  f"{len(patch.constant_matches)} constant nets, {len(pairs)} to prove")
@@ -1472,8 +1618,11 @@ def main():
         if net in database.arrivals:
             return database.arrivals[net] / GATE_DELAY
         return patch.levels(net)
-    remap(patch, cells, arguments.liberty[0], os.environ.get("DONT_USE_CELLS", "").split(), arguments.work,
-          arrival_levels)
+    if arguments.remap:
+        remap(patch, cells, arguments.liberty[0], os.environ.get("DONT_USE_CELLS", "").split(), arguments.work,
+              arrival_levels)
+    else:
+        progress("the copied logic keeps the mapping of synthesis")
 
     layout = Layout(database)
     scan_edits = []

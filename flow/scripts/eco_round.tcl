@@ -490,10 +490,20 @@ eco_route $block $nets_before 1
 # it misses setup or hold, the cells are sized again on these parasitics, hold is repaired on the patch, and
 # the nets that this changes are routed again. Setup takes sizing and pin swaps only: a buffering move builds
 # its tree from the global routes, which stopped the resizer (RSZ-0074) on a net that the patch had loaded.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+#
+# The extraction runs in a session of its own on a copy of the routed database: extract_parasitics orders
+# every net's wire again and drops the router's minimum-area patches, so that a database written after it
+# broke the minimum-area rule on most nets (the eco2 round of 9d0323b: 19,334 violations on its GDS).
+set routed_db $::env(OBJECTS_DIR)/${eco}_routed.odb
 set routed_spef $::env(OBJECTS_DIR)/${eco}_routed.spef
-write_spef $routed_spef
+write_db $routed_db
+file delete $routed_spef
+if {[catch {exec env ECO_EXTRACT_DB=$routed_db ECO_EXTRACT_SPEF=$routed_spef $::env(OPENROAD_EXE) -exit -no_init \
+        -threads $::env(NUM_CORES) -no_splash $::env(FLOW_DIR)/scripts/eco_extract.tcl >@stdout 2>@1} message]
+        || ![file exists $routed_spef]} {
+    utl::error FLW 989 "The extraction of the routed round failed: $message"
+}
+file delete $routed_db
 foreach corner $corners {
     set scaled $::env(OBJECTS_DIR)/${eco}_routed_$corner.spef
     exec sed "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $::env(ECO_C_SCALES) $corner] PF/" $routed_spef > $scaled
