@@ -338,9 +338,9 @@ patches in ``eco/``, whose runs are those of ``make eco-bench VARIANT=eco1`` or
        whether its refresh was damped. The halving is done where the
        cancellation reads the entry, in front of ``dx_word``, whose path has
        about 2.5 ns of slack. The written symbol's two roundings are summed
-       beside the subtractor, and a comparison of the new and old symbols of
-       its own selects between them, so that the subtractor's sign takes no
-       new load.
+       beside the subtractor, and a comparison of the new and old symbols
+       selects between them; the written symbol's path still misses setup
+       (open).
      - bench ``modulation``, ``review`` and ``pairing`` on the revision
        (damped frames, changes of -1 and odd negative changes), equivalence of
        the revision's netlist with its RTL, sign-off timing of the revision

@@ -71,9 +71,11 @@ revision adds, for each of I and Q:
 - ``written = damp ? (new + x_old + change[8]) >>> 1 : new``, which drives
   ``new_symbol``, the register of the symbol bank's write data. Module
   ``dfe_midpoint`` forms ``(new + x_old) >>> 1`` and the same plus the sum's
-  low bit, and its own comparison ``new < x_old`` selects between them, so
-  that the subtractor's sign, the latest net of the stage and the root of two
-  buffer trees, takes no new load.
+  low bit, and its own comparison ``new < x_old`` selects between them. The
+  comparison has the function of the subtractor's sign, so the patch on the
+  netlist takes the sign's net for it, and the rounding then runs as a carry
+  after the sign (the setup miss that stays open,
+  ``runs/2026-12-24-eco1-read-side.rst``).
 
 The cancellation therefore subtracts ``trunc(change / 2)`` for an entry whose
 refresh was damped and the whole change for any other entry, whatever sweep or
@@ -234,87 +236,35 @@ pairs by tracing back from the symbol macros' ``A_DIN`` pins and from the soft
 output's row buffers, not by name alone, since the names are those of
 whichever register synthesis kept.
 
-The worst setup slack into the change registers is 0.43 ns today (path from
-``old_q[0]`` through the adder, slicer and subtractor to
-``g_change[31].stored[16]``). To keep the added delay small, the halving is
-built so that it adds at most two gate levels after the subtractor's last
-bit. With ``P_k = damp & change[0] & ... & change[k]``, for bit ``k`` from 0 to
-7:
+Timing
+~~~~~~
 
-``applied[k] = (damp ? change[k+1] : change[k]) ^ (change[8] & P_k)``
-
-and ``applied[8] = change[8] & ~P_7``. For bit 7 the rule gives
-``damp ? change[8] & ~P_7 : change[7]``, which is what makes ``change`` = -1
-halve to 0 rather than to +128. The prefix products of the low bits are ready
-before ``change[8]``. ``change[8]`` then has ten loads (eight carry terms,
-``applied[8]`` and the bit-7 selection), over the kit's fanout limit of 8, so
-the subtractor's last gate is duplicated and each copy takes five loads,
-without a buffer stage. The halving costs about 0.3 ns at the slow corner,
-which leaves about 0.13 ns. The two ``sg13g2_buf_1`` stages of each tree (0.78
-ns on the worst path) are sized up if the repaired result misses, and the
-script must not finish with a negative slack on these registers. ``damp``
-comes from two registers that are stable for the whole row, so its own path is
-short.
-
-``written`` takes two sums of ``new`` and ``x_old`` side by side with the
-subtractor: ``floor = (new + x_old) >>> 1`` and ``ceil = (new + x_old + 1) >>>
-1``. Then ``written = damp ? (change[8] ? ceil : floor) : new``, and only one
-multiplexer follows ``change[8]``. The path into ``new_symbol`` starts at
-``new``, which has 2.8 ns of slack today, and the sums take about 1.2 ns, so
-about 1.2 ns is left after the final multiplexers.
-
-``damp`` drives 18 bits of selection per component, so it needs a small buffer
-tree of its own. ``frame_soft`` sits by the sequencer, 1.3 mm west of the
-refresh stage, and ``param_sweep`` 1.1 mm west of it. Both nets already reach
-the refresh stage (``param_sweep`` clears ``old_i`` and ``old_q`` in the first
-sweep, ``frame_soft`` selects the slicer), so the AND is placed at the refresh
-stage on those nets.
+The base's path from the subtractor into the change buffer has 0.4 ns of
+slack, and the subtractor's sign arrives last, at about 9.7 ns of the slow
+corner with the clock's latency, with a buffer tree of 0.66 ns behind it. A
+halving in front of the buffer depends on the sign in every bit and cannot fit
+there (the first netlist missed by 1.35 ns). At the read, the buffer's
+multiplexer output reaches ``dx_word`` at up to 8.34 ns, so the halving's
+carry and the selection of bit 18 fit in the 2.5 ns left. The written symbol's
+path starts at ``new`` (about 8.3 ns) and must reach ``new_symbol`` by about
+10.6 ns: ``dfe_midpoint`` therefore forms both roundings from ``new`` and
+``x_old`` and should select between them at its end, and neither block may
+load the subtractor's sign or the ``new`` nets more than the base did.
 
 Cells
 ~~~~~
 
-A module that holds only the added logic synthesizes to 176 cells with the
-slow-corner library (Yosys with ABC, ``eco1_delta``, run by
-``make eco-cells``). Synthesizing ``dfe_lane`` whole gives 24,901 cells for
-the revision against 24,778 for the base (123 more), because ABC shares part of
-the new logic with the slicer and subtractor, which the script on the routed
-netlist cannot do. The budget takes the larger figure.
+The patch's count comes from the round itself (``eco1_figures.txt``); the
+round prints a count over 400, and the revision's sign-off goal judges it. The round
+of ``make signoff`` at this plan's commit added 266 cells and moved 17 (283):
+36 new flip-flops (bit 18 of the 32 entries and the four that split merged
+sign registers, below), one scan hold cell, the read of bit 18 and the
+halving, the two midpoints and their selection, buffers for nets over the
+fanout limit, and one tie cell. The new flip-flops take the tie cells of the
+database's own flip-flops within 40 um where those have room under the
+fanout limit. Antenna diodes are counted apart, as sign-off counts them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Cells
-   * - halving, selection, midpoint sums and multiplexers (I and Q), from
-       ``eco1_delta``
-     - 176
-   * - duplicates of the subtractors' sign gates
-     - 2
-   * - four flip-flops that split the merged sign registers, with their tie
-       cells
-     - 8
-   * - hold buffers on the new scan paths, two for each new flip-flop
-     - 8
-   * - scan-enable buffers where the neighbour's net is full
-     - up to 4
-   * - buffer tree of ``damp`` (about 36 loads)
-     - 5
-   * - buffers for the added loads on ``change``, ``new``, ``old_i`` and
-       ``old_q``
-     - 16
-   * - sizing and repair after the ECO route
-     - 20
-   * - added, total
-     - 239
-   * - moved by legalization, at most
-     - 160
-
-No spare group lies within 150 um of the refresh stage, so spares are not
-counted. The script places the new cells by incremental placement limited to a
-region around the refresh stage and to a small displacement, counts the cells
-that it moved, and stops when the added and moved cells together exceed 400.
-The move count is the least certain figure. If the cap cannot be kept, the
-logic must be reworked before the script is finished.
+``make eco-cells`` synthesizes the kept blocks alone for reference.
 
 Clock and scan
 ~~~~~~~~~~~~~~
@@ -343,9 +293,14 @@ ones use the nearest leaves with room:
      - ``write_data_q[15]`` (``clknet_leaf_721_clk_regs``, 8)
      - ``clknet_leaf_723_clk_regs`` (4)
 
-All four leaves lie within 60 um of the refresh stage. Every flip-flop without
-reset in the netlist has its own tie cell on ``RESET_B``, and the new ones
-follow that. Each new flip-flop takes its partner's scan-enable net when that
+All four leaves lie within 60 um of the refresh stage (the leaves of the
+round of ``make signoff`` are named in its log, since the script finds them
+by query). Bit 18 of each entry is clocked by the entry's own gated clock:
+the script puts it on a leaf of that clock gate's tree with room under the
+fanout limit, and into the scan chain of ``clk`` next to its nearest
+neighbour, so the chains grow by 36 flip-flops. Every flip-flop without
+reset in the netlist has a tie cell on ``RESET_B``; the new ones share the
+database's tie cells nearby. Each new flip-flop takes its partner's scan-enable net when that
 net has fewer than 8 sinks, or else the nearest scan-enable buffer with room.
 A new buffer off the scan-enable tree is counted above where neither exists.
 

@@ -73,14 +73,13 @@ variant stands:
 - The base of the current flow passed sign-off again at 9d0323b (SIGNOFF
   PASS, 30 checks, record 16 of 16), built from an empty build folder by
   ``make repair`` and ``make signoff``.
-- ``eco1`` (make signoff at 9d0323b) is routed with no router violation, its
-  netlist is equivalent to its patched RTL (equiv, rtl and the gate-level
-  bench pass), frozen and electrical pass, and 370 cells were added or moved;
-  it misses setup by 1.352 ns at the change registers
-  (``runs/2026-12-24-eco1-timing.rst``).
-- ``eco2`` is built on ``eco1`` and carries its setup miss; equiv, gatesim and
-  frozen pass, but its round rewrote most wires and routing, DRC and one slew
-  pin fail.
+- ``eco1`` and ``eco2`` (make signoff at fe3c788, with ECO 1 halving the
+  change where the cancellation reads it): both are routed with no router
+  violation and pass equiv, rtl, gatesim, frozen, routing, DRC, LVS, IR and
+  their goals (283 cells added and moved in ``eco1``, 17 in ``eco2``), and
+  their own checks. Both miss setup by 1.394 ns at the 16 D pins of
+  ``new_symbol`` and the mutant bar by one mutant that no port shows;
+  ``eco2`` has one slew pin over (``runs/2026-12-24-eco1-read-side.rst``).
 
 Open items
 ----------
@@ -88,11 +87,15 @@ Open items
 ``signoff/pending`` lists every miss of a sign-off check with its figure, and
 the README's Status section lists the rest with their reasons. The main ones:
 
-- ECO 1's setup: its patch is now proved correct, but the copied halving
-  sits behind the subtractor's late bits; a structure with about one gate
-  after the latest bit, or a change of the ECO's RTL that moves the halving
-  off that path, is needed.
-- The eco2 round's routing: it rewrites most wires, and routing and DRC fail
-  on its GDS; one slew pin is over.
+- ECO 1's setup at ``new_symbol``: the midpoint's rounding runs as a carry
+  after the subtractor's sign, and the damping multiplexer drives a long
+  net; a form that selects by the sign at the end was routed once and was
+  worse. The gap of about 2 ns between the round's repair estimate and its
+  routed result is not explained.
+- Mutants on the revisions: 25 of 30 against 26, the fifth survivor being in
+  the damped symbol, which no later sweep reads at one lane.
+- ``eco2``'s slew pin at residual bank 3's ``B_ADDR[6]``: the patch should
+  keep a register's own driver where synthesis merged equal registers the
+  other way.
 - The current flow must run once as ``make signoff`` from a fresh clone, then
   ``make release``.

@@ -34,9 +34,9 @@ define flow_digest
 	@mkdir -p $(FLOW_STAMPS)
 	@{ awk -v want=$(2) 'previous == "" && /^# / {section = $$2} {previous = $$0} \
 	    section == "" || section == "Memories" || section == "Corners" || section == "Constraints" || section == want' \
-	    $(FLOW_DIR)/config.mk; cat $(3) $(if $(4),$(FLOW_STAMPS)/$(4).sha) /dev/null; } | sha256sum > $(FLOW_STAMPS)/$(1).sha.new
-	@if cmp -s $(FLOW_STAMPS)/$(1).sha.new $(FLOW_STAMPS)/$(1).sha; then rm $(FLOW_STAMPS)/$(1).sha.new; \
-	else mv $(FLOW_STAMPS)/$(1).sha.new $(FLOW_STAMPS)/$(1).sha; echo "flow: $(1) inputs changed"; fi
+	    $(FLOW_DIR)/config.mk; cat $(3) $(if $(4),$(FLOW_STAMPS)/$(4).sha) /dev/null; } | sha256sum > $(FLOW_STAMPS)/$(1).sha.new.$$PPID
+	@if cmp -s $(FLOW_STAMPS)/$(1).sha.new.$$PPID $(FLOW_STAMPS)/$(1).sha; then rm $(FLOW_STAMPS)/$(1).sha.new.$$PPID; \
+	else mv $(FLOW_STAMPS)/$(1).sha.new.$$PPID $(FLOW_STAMPS)/$(1).sha; echo "flow: $(1) inputs changed"; fi
 endef
 
 .PHONY: FORCE

@@ -222,3 +222,6 @@ new/old pairs, both damp states) and computed as a patch on the base at the tree
 tree-root arrival fell from 11.05 to 10.66 ns (old roots up to 10.07 ns), but the patch took 468 cells and 52
 minutes, since its synthesis restructured unrelated logic whose endpoints the proofs could not decide within
 120 s each and were then patched. It was not committed; the setup miss stays open.
+
+The answer to this miss, ECO 1 with the halving at the read of the change
+buffer, and the next ``make signoff`` are in ``2026-12-24-eco1-read-side.rst``.

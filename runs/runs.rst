@@ -55,6 +55,8 @@ The runs that decided something have a record of their own:
 * One-piece rebuild of the base design (``2026-12-24-one-piece.rst``)
 * Timing-driven global placement (``2026-12-24-timing-driven-placement.rst``)
 * ECO 1 on the routed base (``2026-12-24-eco1-timing.rst``)
+* ECO 1 with the halving at the read of the change buffer, and make signoff at
+  fe3c788 (``2026-12-24-eco1-read-side.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

@@ -10,41 +10,44 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-The latest whole run is `make signoff` at commit 9d0323b on 2026-12-24, in a
-build folder that started empty that day: the base flow (timing-driven
-placement, 12 threads) to the repair stage by `make repair`, then
-`make signoff`, which signed off the base, ran both ECO rounds and signed off
-each revision. The base ended in **SIGNOFF PASS** (30 checks, record 16 of 16)
-with every own script passing: setup +0.395 ns and hold +0.051 ns, the same
-figures as the timing-driven build at ea86f36
-(`runs/2026-12-24-timing-driven-placement.rst`), whose full per-corner figures
-the table gives. The revisions are not signed off: `eco1` is now equivalent to
-its patched RTL (equiv, rtl, gatesim and frozen pass) but misses setup by
-1.352 ns; `eco2` passes equiv, gatesim and frozen too, but carries that miss
-and its round damaged the routing (see Open, `signoff/pending` and
-`runs/2026-12-24-eco1-timing.rst`).
+The latest whole run is `make signoff` at commit fe3c788 on 2026-12-24, in the
+build folder of that day: the base (timing-driven placement, 12 threads) built
+that morning at 9d0323b by `make repair` and unchanged since, then the ECO 1
+round, the ECO 2 round and the three sign-off runs with their own checks. The
+base ended in **SIGNOFF PASS** (30 checks, record 16 of 16) with setup
++0.395 ns, hold +0.051 ns and 102.1 mW, the figures of the timing-driven build
+at ea86f36 (`runs/2026-12-24-timing-driven-placement.rst`). The revisions are
+not signed off. ECO 1 now keeps the whole change in the change buffer and
+halves it where the cancellation reads it (`runs/2026-12-24-eco1-read-side.rst`):
+the buffer's 576 registers and `dx_word` meet setup, `eco1` passes 28 of its
+checks (equiv, rtl, gatesim, frozen, routing, DRC, LVS, electrical among them,
+283 cells added and moved), and misses setup by 1.394 ns at the 16 D pins of
+`new_symbol`, the damped symbol written to the symbol bank, and the mutant bar
+by one mutant (25 of 30, the bar 26). `eco2` carries both; its routing and DRC
+are clean again, since a round's extraction no longer rewrites the database's
+wires, and one slew pin stays open (see Open and `signoff/pending`).
 
 ## Targets and results
 
-| Target | Specification | Base, timing-driven build (ea86f36; same figures at 9d0323b) | `eco1`, make signoff at 9d0323b |
+| Target | Specification | Base, timing-driven build (ea86f36; same figures at 9d0323b and fe3c788) | `eco1` and `eco2`, make signoff at fe3c788 |
 |---|---|---|---|
-| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | -1.352 ns at the slow corner, 592 endpoints at the change registers; a miss (`eco2`: -1.350 ns) |
-| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | not yet read |
-| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | +0.049 ns (sign-off) |
-| 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged (bench of the revision, 12 of 12 runs) |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | -1.394 ns at the slow corner, 16 endpoints (D pins of `new_symbol`); the change buffer and `dx_word` meet it (`eco2`: the same) |
+| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | met (sign-off `slack`: only the func slow-corner item fails) |
+| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | +0.049 ns (`eco2` +0.050 ns), sign-off |
+| 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged (bench of each revision, 12 of 12 runs) |
 | Lanes | 1 to 2 | 1 (see below) | 1 |
-| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 282 cells added, 8 removed, 4 new flip-flops (`eco2`: 18 added, 4 removed, 2 new flip-flops) |
+| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 266 cells added, 17 moved, 1 removed, 36 new flip-flops (`eco2`: 17 added, 4 removed, 2 new flip-flops) |
 | Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | same outline (frozen) |
-| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 51.2% final (1.552 mm2 of cells and 1.182 mm2 of macros, fill aside) | not yet read |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 1,026 nets rerouted (`eco2`: 87,701 rerouted, routing and DRC fail, see Open) |
+| Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 51.2% final (1.552 mm2 of cells and 1.182 mm2 of macros, fill aside) | cell area 1.560 mm2 (`eco2` 1.561 mm2), sign-off figures |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 830 nets rerouted (`eco2`: 163); sign-off routing passes on both |
 | Antennas | 0 | 0 | 0 (sign-off) |
-| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | not yet read |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over (`eco2`: 1, B_ADDR[6] of residual bank 3 at 1.142 ns) |
-| Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | not yet read |
-| Static IR drop per rail | 3% | worst rail 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | not yet read |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | RTL bench, gate-level bench (`gatesim`), `equiv` and `rtl` pass, for `eco2` too |
-| ECO size | at most 400 cells added or moved per ECO | none | 370 added and moved (282 added, 88 moved); `eco2` 18 |
-| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | 16 chains, 11,538 of 11,538 flip-flops; four-state passes on the synthesized and final netlists |
+| DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | DRC and LVS pass on both (main deck, as for the base) |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over (`eco2`: 1, B_ADDR[6] of residual bank 3 at 1.323 ns, see Open) |
+| Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | 102.5 mW (`eco2` 102.5 mW) |
+| Static IR drop per rail | 3% | worst rail 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | sign-off `ir` passes on both |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench, gatesim, coverage, equiv and rtl pass; mutants 25 of 30 against 26 (one survivor in the damped symbol that no port shows, see Open) |
+| ECO size | at most 400 cells added or moved per ECO | none | 283 added and moved (sign-off counts 286); `eco2` 17 |
+| Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | 16 chains, 11,570 of 11,570 flip-flops (`eco2` 11,572); four-state passes on the synthesized and final netlists of both |
 
 ## Lane count
 
@@ -97,41 +100,58 @@ Closed:
 - `make signoff` builds the base, runs the ECO scripts `make eco1` and
   `make eco2` on the routed database and signs off the three variants, one
   sign-off run at a time beside the rounds; `make release` applies the
-  release bars to each.
-  The ECO scripts work by query, put their new flip-flops on existing clock
-  leaves and into their scan chains, and route incrementally with no router
-  violation Before any edit, each round now proves its patched netlist equal to the
-  synthesis of the patched RTL at every changed endpoint and new flip-flop
-  (127 points for `eco1`, 20 for `eco2` at 9d0323b); the same proof refuted the
-  earlier `eco1` patch at bit 8 of the change registers, where a net that no
-  random pattern set had been tied to 0 unproved.
+  release bars to each. The ECO scripts work by query, put their new
+  flip-flops on existing clock leaves (bit 18 of each change-buffer entry on
+  its entry's gated clock) and into their scan chains, route incrementally
+  with no router violation, and prove the patched netlist equal to the
+  synthesis of the patched RTL before any edit (60 points for `eco1`, 21 for
+  `eco2` at fe3c788), with ABC's `iprove` ahead of Yosys's SAT solver; the
+  prover's own self-test (`make eco-patch-test`, in CI) must prove an equal
+  miter and refute an unequal one.
+- ECO 1's setup miss at the change buffer (-1.352 ns at 9d0323b) is gone: the
+  buffer keeps the whole change and a flag of its damping, and the halving is
+  done where the cancellation reads an entry (`dfe_change_read`). The
+  revision's synthesis keeps the ECO's blocks apart and maps them again for
+  the fewest cells (`flow/scripts/eco_flatten.tcl`).
+- The eco2 round no longer damages the routing: a round's extraction runs in a
+  session of its own, since `extract_parasitics` rewrote every wire without
+  the router's minimum-area patches (163 nets rerouted at fe3c788 against
+  87,701, and sign-off routing and DRC pass on `eco2`).
+- The flow's stage digests are written through a file of each make process
+  and moved into place, so that sign-off's own checks and an ECO round that
+  compute them side by side cannot read each other's half-written digest (at
+  fe3c788 such a read made a round start the base's synthesis again; it was
+  stopped before it wrote anything).
 
 Open:
-- ECO 1 misses setup at the change registers, and `eco2` with it, since it is
-  built on `eco1`: -1.352 ns at the slow corner, 592 endpoints (make signoff
-  at 9d0323b). The copied halving logic stands behind the subtractor's late
-  bits, where the budget allows about one gate
-  (`runs/2026-12-24-eco1-timing.rst`). A structural form of the ECO RTL
-  (shift plus a carried correction, the change kept as its own nets) brought
-  the estimated latest tree-root arrival from 11.05 to 10.66 ns in a patch
-  computation on the base at the tree stage, but took 468 cells, over the
-  budget, because its new synthesis restructured unrelated logic; it is not
-  used.
-- The eco2 round rewrites the wires of most nets (87,701) although it
-  reconnects 66; at 9d0323b sign-off found 19,334 minimum-area and 6 spacing
-  violations and four DRC errors on its GDS. The cause is not found.
-- `eco2` leaves one slew miss at residual bank 3's B_ADDR[6] (1.142 ns against
-  0.5952 ns), on a net that its patch does not touch.
+- `eco1` misses setup by 1.394 ns at the slow corner at the 16 D pins of
+  `new_symbol`, the damped symbol that goes to the symbol bank (`eco2` the
+  same); every other endpoint meets it. In the worst path the midpoint's
+  rounding runs as a carry from the subtractor's sign through the upper bits,
+  and the damping multiplexer drives 172 fF. A form that keeps both roundings
+  and selects by the sign at the end was routed once outside `make signoff`
+  and was worse (-2.574 ns after sizing); see
+  `runs/2026-12-24-eco1-read-side.rst`.
+- Mutants on both revisions: 25 of 30 caught against 26. The fifth survivor
+  (dfe_midpoint's sum with bit 7 of the new symbol stuck at 0) changes only
+  the symbol written in a damped sweep; with one lane a damped sweep is a
+  frame's last, so no later sweep reads that symbol and no port shows it. The
+  other four are the base's.
+- `eco2` leaves one slew miss at residual bank 3's B_ADDR[6] (1.323 ns against
+  0.5952 ns): its patch reconnects nine registers of the write crossbar to the
+  equal address registers of residual bank 3, 600 um away, because the
+  revision's synthesis merged those registers the other way. The proof and
+  equiv pass; the patch script does not yet prefer the register's own driver.
 - The revisions have no row in `runs/signoff.csv`: a `--record` run waits
   until each passes but for the record.
-- The current flow has run from an empty build folder at 12 threads
-  throughout, but as `make repair` then `make signoff` in that folder (9d0323b),
-  not as one `make signoff` from a fresh clone; base stage times in
-  `build/flow/stage_times.txt` of that run: synth 70 s, global place 300 s,
-  CTS 491 s, route 1,749 s, final 280 s, repair 2,148 s; base sign-off 1,186 s,
-  eco1 round 1,659 s, eco2 round 1,265 s.
-- `make release` has not run on the three variants; the base's release bars
-  were met at 2ba8800.
+- The last whole run was `make signoff` in a build folder whose base was made
+  that morning (9d0323b) by `make repair`, not one `make signoff` from a fresh
+  clone with an empty `build/`. Times in `build/flow/stage_times.txt` of that
+  day: synth 70 s, global place 300 s, CTS 491 s, route 1,749 s, final
+  280 s, repair 2,148 s; at fe3c788 the eco1 round 1,945 s, the eco2 round
+  1,386 s, sign-off of base, eco1 and eco2 1,509 s, 2,907 s and 2,768 s
+  (one at a time, own checks beside each).
+- `make release` RELEASE_PLACEHOLDER
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
