@@ -279,21 +279,27 @@ views therefore differ from the base's only on the paths through the changed
 cells. Use the views of the revision that you build, and never mix the
 netlist of one variant with the parasitics of another.
 
-The figures below come from ``make signoff`` at commit ea86f36 on the
-timing-driven build: the base's sign-off run and the ``eco1`` round with its
-own extraction and sign-off run. ``eco2`` had not been judged when they were
-written. The ``eco1`` netlist is not yet correct (bit 8 of the I change
-registers differs from its RTL), so do not use its views for anything but
-trials of the flow.
+The figures below come from ``make signoff`` at commit fe3c788
+(``runs/2026-12-24-eco1-read-side.rst``); the views of all three variants were
+built from those databases by ``make views`` and passed ``make check-views``.
+Both revisions' netlists are proved equal to their RTL by sign-off's ``equiv``,
+but neither meets setup: use their views for integration trials, not for a
+tape-out.
 
-===================================  ====================  ==========================  ===========================
-Figure                               base                  ``eco1``                    Run
-===================================  ====================  ==========================  ===========================
-cells added or moved                 none                  361 (273 added, 88 moved)   ECO round
-setup WNS, func, slow                +0.395 ns             -1.724 ns                   base: sign-off; eco1: round
-hold WNS, fast                       +0.051 ns             +0.049 ns                   base: sign-off; eco1: round
-flip-flops on the scan chains        11,534                11,538                      ``make scan-shift``
-===================================  ====================  ==========================  ===========================
+===================================  ====================  ====================  ====================  ==========================
+Figure                               base                  ``eco1``              ``eco2``              Run
+===================================  ====================  ====================  ====================  ==========================
+cells added and moved                none                  283 (266 added)       17 (17 added)         ECO round
+setup WNS, func, slow                +0.395 ns             -1.394 ns             -1.394 ns             sign-off
+hold WNS, fast                       +0.051 ns             +0.049 ns             +0.050 ns             sign-off
+pins over a slew limit               0                     0                     1 (``B_ADDR[6]``)     sign-off
+flip-flops on the scan chains        11,534                11,570                11,572                ``make scan-shift``
+===================================  ====================  ====================  ====================  ==========================
+
+The 36 new flip-flops of ``eco1`` are bit 18 of each change-buffer entry (on
+that entry's gated clock) and four that split sign registers which synthesis
+had merged in the base; ``eco2`` adds the status flag and the registered
+saturation of the lane. All of them are on the chains of ``clk``.
 
 Known limitations
 -----------------

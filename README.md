@@ -93,8 +93,8 @@ Closed:
   repair stage's second pass now also mends slew misses, which this build
   showed at two SRAM inputs (`runs/2026-12-24-timing-driven-placement.rst`).
 - Hand-off views (`make views`, `make check-views`), built and checked for
-  the base and `eco1` of the timing-driven build, with their use in
-  `doc/integration.rst`; those of `eco2` are not yet built.
+  the base, `eco1` and `eco2` at fe3c788 (133 to 166 s a variant, three
+  single-thread jobs), with their use in `doc/integration.rst`.
 - ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
   patches in `eco/`, with their benches passing (`make eco-bench`).
 - `make signoff` builds the base, runs the ECO scripts `make eco1` and
@@ -193,8 +193,9 @@ scan check `scripts/check_floorplan.tcl` on a legalized copy of that placement.
 Runs from a fresh clone with an empty `HOME` took 755 s, 974 s and, beside
 other flows, 744 s (commit e6c9b5d), 942 s (commit 55b8c40), 407 s (commit
 2ba8800) and, at low priority beside the ECO and sign-off runs, 907 s (commit
-ea86f36, timing-driven placement) on this machine (15 cores), within the aim
-of 20 minutes.
+ea86f36, timing-driven placement) and, at low priority beside the release
+runs, 885 s (commit 1622326: the ECO patch prover's self-test is in
+the function part) on this machine (15 cores), within the aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
