@@ -59,7 +59,10 @@ Status of release 1.0
 ---------------------
 
 Release 1.0 is not yet made: its run, ``make signoff`` and ``make release``
-on the three variants from one fresh clone, has not passed. Where each
+on the three variants from one fresh clone, has not passed. ``make release``
+after ``make signoff`` at fe3c788 (in the build folder of that day) passed the
+base and failed both revisions on mutants, setup and the record, and
+``eco2`` on one slew pin as well. Where each
 variant stands:
 
 - The base design is signed off by the one-piece ``make signoff`` at commit

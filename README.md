@@ -151,7 +151,12 @@ Open:
   280 s, repair 2,148 s; at fe3c788 the eco1 round 1,945 s, the eco2 round
   1,386 s, sign-off of base, eco1 and eco2 1,509 s, 2,907 s and 2,768 s
   (one at a time, own checks beside each).
-- `make release` RELEASE_PLACEHOLDER
+- `make release` ran on the three variants after `make signoff` at fe3c788
+  (`build/signoff_logs/release/`): the base passed (SIGNOFF PASS, 30 checks,
+  with the release bars); `eco1` failed mutants, slack and record (28
+  passed), `eco2` failed mutants, slack, electrical and record (27 passed),
+  since a release run takes no pending row. Release 1.0 is therefore not
+  made.
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
