@@ -49,7 +49,7 @@ ci:
 	echo "ci: passed"
 
 # Model self-test, the ECO patch prover's self-test and the function checks of sign-off
-ci-function: model-test eco-patch-test
+ci-function: model-test eco-patch-test eco-midpoint-proof
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # Flow through global placement, then its checks side by side

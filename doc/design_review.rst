@@ -225,13 +225,18 @@ patches in ``eco/``, whose runs are those of ``make eco-bench VARIANT=eco1`` or
      - ``written = x_old + applied`` puts the 8-bit adder behind the
        subtractor and the halving. From the plan's figures the path into
        ``new_symbol`` misses by about 0.3 to 0.45 ns.
-     - ``written`` is the midpoint of ``new`` and ``x_old``, rounded up when
-       ``change[8]`` is set, formed beside the subtractor with one
-       multiplexer after ``change[8]``. The RTL takes the same form. It
-       equals ``x_old + applied`` for all 65,536 pairs of 8-bit symbols.
-     - model self-test (``test_damp_worked_numbers``), bench ``modulation``
-       (cases ``damp_qam16``, ``damp_qam4``), ``review`` and ``pairing``
-       (``guard32_eco1``) of both revisions
+     - ``written`` is the midpoint ``(new + x_old + r) >>> 1`` of ``new``
+       and ``x_old``, with the rounding bit ``r`` (``new < x_old``) taken
+       from ``x_old`` and ``delta``'s sign, so that nothing waits for the
+       subtractor and ``new`` passes one prefix adder and the damping
+       multiplexer (``dfe_midpoint``). Two earlier forms, one after
+       ``change[8]`` and one with its own comparison of ``new`` and
+       ``x_old``, missed setup by 1.35 and 1.39 ns in routed rounds.
+     - ``make eco-midpoint-proof`` (SAT proof against
+       ``x_old + trunc((new - x_old) / 2)`` for every input, and a broken
+       copy refuted), model self-test (``test_damp_worked_numbers``), bench
+       ``modulation`` (cases ``damp_qam16``, ``damp_qam4``), ``review`` and
+       ``pairing`` (``guard32_eco1``) of both revisions, sign-off timing
    * - E3
      - medium
      - ``change[8]`` drives ten loads in the halving, over the fanout limit of

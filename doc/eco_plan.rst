@@ -66,15 +66,27 @@ revision adds, for each of I and Q:
 - bit 18 of every change buffer entry, written with ``damp`` beside the change,
   which stays whole in bits 0 to 17,
 - ``applied = damped ? trunc(change / 2) : change`` where the cancellation
-  reads the entry (module ``dfe_change_read``, in front of ``dx_word``), with
-  ``damped`` the entry's bit 18,
-- ``written = damp ? (new + x_old + change[8]) >>> 1 : new``, which drives
-  ``new_symbol``, the register of the symbol bank's write data. Module
-  ``dfe_midpoint`` forms ``(new + x_old) >>> 1`` and the same plus the sum's
-  low bit, and its own comparison ``new < x_old`` selects between them. The
-  comparison has the function of the subtractor's sign, so the patch on the
-  netlist takes the sign's net for it, and the rounding then runs as a carry
-  after the sign (the setup miss that stays open,
+  reads the entry, in front of ``dx_word``, with ``damped`` the entry's bit
+  18: module ``dfe_change_half`` halves the read change and
+  ``dfe_change_read`` selects, so that ``damped``, which comes through the
+  read multiplexer as late as the change, is the select of one multiplexer
+  at the end (a round in which synthesis folded it into the halving's carry
+  missed setup at ``dx_word`` by 0.204 ns),
+- ``written = damp ? (new + x_old + r) >>> 1 : new``, which drives
+  ``new_symbol``, the register of the symbol bank's write data, with ``r = 1``
+  when ``new < x_old``. Module ``dfe_midpoint`` forms it with one adder whose
+  carry in is ``r``, and takes ``r`` from ``x_old`` and the sign of
+  ``delta`` rather than from ``new``: in a soft refresh ``new`` is
+  ``x_old + delta`` clamped to ``[-L, L]`` (L = 96 at 16-QAM, 32 at 4-QAM),
+  so ``new < x_old`` exactly when ``x_old > L``, or ``x_old > -L`` and
+  ``delta < 0``. ``r`` is then ready long before ``new``, and only the adder
+  stands between ``new`` and the written symbol; it is written as a
+  parallel-prefix (Kogge-Stone) adder, four levels of carry logic deep, since
+  a ripple adder's nine carries took 2.6 ns after ``new`` in a routed trial.
+  An earlier form compared
+  ``new`` with ``x_old``; the patch took the subtractor's sign for that
+  comparison, the latest net of the stage, and the rounding ran as a carry
+  after it (-1.394 ns at ``new_symbol``,
   ``runs/2026-12-24-eco1-read-side.rst``).
 
 The cancellation therefore subtracts ``trunc(change / 2)`` for an entry whose
@@ -85,10 +97,15 @@ whose path from the subtractor had 0.4 ns of slack and a 0.66 ns buffer tree
 behind it (``runs/2026-12-24-eco1-timing.rst``). The read of the buffer has
 about 2.5 ns of slack in the base.
 
-``written`` equals ``x_old + applied`` for every pair of 8-bit symbols: the
-midpoint of ``new`` and ``x_old`` is rounded down when the symbol rises and up
-when it falls, which is toward ``x_old`` in both cases. It is formed from
-``new`` and ``x_old`` so that the halving stays off its path. The soft value
+``written`` equals ``x_old + applied``: the midpoint of ``new`` and ``x_old``
+is rounded down when the symbol rises and up when it falls, which is toward
+``x_old`` in both cases. ``make eco-midpoint-proof`` (in CI) proves, with
+Yosys's SAT solver, that the written symbol of ``dfe_midpoint`` equals
+``x_old + trunc((new - x_old) / 2)`` in a damped refresh and ``new`` otherwise,
+for every value of ``delta``, ``x_old``, the modulation, the refresh type,
+the sweep flag and the zero-row flag, with ``new`` formed by copies of the
+base's saturation and slicer functions; the same proof must fail on a copy of
+``dfe_midpoint`` without the second term of ``r``. The soft value
 ``soft_data`` (``z``) keeps its base definition and is not damped, so in the
 second sweep the soft output and the symbol bank hold different values (at
 4-QAM, ``x_old`` = 32 and ``z`` = -10 write the symbol 11 and send -10).
@@ -184,13 +201,14 @@ Netlist change
 The change buffer's registers and their trees stay as they are. The new logic
 sits at three places: the 32 new flip-flops of bit 18 with the buffer tree of
 ``damp``, the read of bit 18 and the halving between the buffer's read
-multiplexer and ``dx_word``, and the two midpoints with their selection in
-front of ``new_symbol``. The script reconnects the D pins of ``dx_word`` and
+multiplexer and ``dx_word``, and the two midpoints with the damping
+multiplexers in front of ``new_symbol``. The script reconnects the D pins of ``dx_word`` and
 ``new_symbol`` to the new logic. The revision's synthesis keeps
-``dfe_change_read`` and ``dfe_midpoint`` as blocks of their own
+``dfe_change_half``, ``dfe_change_read`` and ``dfe_midpoint`` as blocks of their own
 (``keep_hierarchy``), so that the read multiplexer's output and the symbols
-``new`` stay single nets that the patch starts from; each block is mapped
-again from its RTL for the fewest cells, and the netlist is then flattened
+``new`` stay single nets that the patch starts from. The two blocks of the
+read are mapped again from their RTL for the fewest cells, ``dfe_midpoint``
+keeps the flow's mapping for delay, and the netlist is then flattened
 (``flow/scripts/eco_flatten.tcl``). Synthesis merges the added logic with the
 logic around it otherwise, and the patch then copies the whole read multiplexer
 (540 gates in a trial) or the slicer.
@@ -247,9 +265,17 @@ there (the first netlist missed by 1.35 ns). At the read, the buffer's
 multiplexer output reaches ``dx_word`` at up to 8.34 ns, so the halving's
 carry and the selection of bit 18 fit in the 2.5 ns left. The written symbol's
 path starts at ``new`` (about 8.3 ns) and must reach ``new_symbol`` by about
-10.6 ns: ``dfe_midpoint`` therefore forms both roundings from ``new`` and
-``x_old`` and should select between them at its end, and neither block may
-load the subtractor's sign or the ``new`` nets more than the base did.
+10.6 ns. In the routed base, ``new`` arrives at about 7.6 to 8.0 ns and
+``new_symbol`` has about 3.0 ns of slack (slow corner, sign-off's
+parasitics). ``dfe_midpoint`` therefore takes nothing from the subtractor:
+its rounding bit comes from ``x_old`` and ``delta``'s sign, and ``new`` passes
+one prefix adder and the damping multiplexer. The patch script places the new
+``new_symbol`` flip-flops beside the registers that feed them rather than
+beside the SRAMs that their outputs reach, and weighs each net once when it
+places the new gates, so that the damping enable, which also reaches the 32
+new change-buffer flip-flops, does not draw the multiplexers away from the
+slicer (the first routed trial of this form had the multiplexer of
+``new_symbol[15]`` 660 um from its flip-flop and 500 um from ``new``).
 
 Cells
 ~~~~~
@@ -368,6 +394,25 @@ the cycle in which ``bridge_rdata`` loads and ``register_write`` is high, so
 both terms act once. A write of 1 to bit 8 that is cut by an APB reset clears
 the flag if and only if the core side saw its request before the reset, as for
 every register write (interface document, section "Resets").
+
+Registers that the flow duplicated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow gives each SRAM a register set of its own
+(``scripts/macro_inputs.tcl``), so several flip-flops of the database hold one
+function: the B-port address registers of residual banks 2 and 3, for one,
+with the write crossbar's ``write_address_q[1]`` reading those of bank 2.
+The revision's synthesis merges such registers again and may keep the other
+name, so that ``write_address_q[1]`` seems to read bank 3's registers. A
+patch that follows the names rewires the crossbar to bank 3's registers,
+600 um away, and the slew at bank 3's ``B_ADDR[6]`` broke its limit (1.323 ns
+against 0.5952 ns at fe3c788). The patch script therefore counts flip-flops
+of the database that take the same clock, data and reset as one leaf, found
+again until the groups settle, and takes a group apart as soon as one of its
+members is a changed endpoint. An endpoint that reads another member of its
+group is then unchanged, and a copied gate that needs a group's value takes
+the nearest member. On the ECO 2 start database of fe3c788 this left one
+changed endpoint (``bridge_rdata[8]``) where there were ten.
 
 Timing of the set path
 ~~~~~~~~~~~~~~~~~~~~~~

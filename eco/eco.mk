@@ -22,7 +22,7 @@ ECO_VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 	-j $(ECO_JOBS) --top-module iapetus_dfe_tb -o bench --x-initial unique --x-assign unique \
 	--output-groups 4 --output-split-cfuncs 1000
 
-.PHONY: eco-copy eco-bench eco-observable eco-base-runs eco-cells eco-check-variant eco-patch-test
+.PHONY: eco-copy eco-bench eco-observable eco-base-runs eco-cells eco-check-variant eco-patch-test eco-midpoint-proof
 
 # The ECO patch's ABC prover on an equal and an unequal miter: each must give its verdict
 eco-patch-test:
@@ -117,7 +117,28 @@ eco-cells:
 	$(call eco_cells,eco1,dfe_lane,$(ECO_CELL_FILES:%=$(ECO_BUILD)/eco2/rtl/%))
 	$(call eco_cells,base,dfe_regs,$(ECO_CELL_FILES:%=rtl/%))
 	$(call eco_cells,eco2,dfe_regs,$(ECO_CELL_FILES:%=$(ECO_BUILD)/eco2/rtl/%))
+	$(call eco_cells,added,dfe_change_half,$(ECO_BUILD)/eco2/rtl/dfe_change_half.sv)
 	$(call eco_cells,added,dfe_change_read,$(ECO_BUILD)/eco2/rtl/dfe_change_read.sv)
 	$(call eco_cells,added,dfe_midpoint,$(ECO_BUILD)/eco2/rtl/dfe_midpoint.sv)
 	$(call eco_cells,added,eco2_detect,eco/eco_delta.sv)
 	$(call eco_cells,added,eco2_regs,eco/eco_delta.sv)
+
+# ECO 1's written symbol against the specification's form, proved for every input by Yosys's SAT solver, and
+# once more on a copy of dfe_midpoint without the second term of its rounding, which must fail
+ECO_MIDPOINT_PROOF = $(ECO_BUILD)/midpoint_proof
+eco-midpoint-proof:
+	@$(MAKE) --no-print-directory eco-copy VARIANT=eco1 ECO_COPY=$(ECO_MIDPOINT_PROOF)/eco1
+	@sed 's/ || ((9.(old) > -limit) \&\& falling)//' $(ECO_MIDPOINT_PROOF)/eco1/rtl/dfe_midpoint.sv \
+	    > $(ECO_MIDPOINT_PROOF)/broken_midpoint.sv
+	@! cmp -s $(ECO_MIDPOINT_PROOF)/eco1/rtl/dfe_midpoint.sv $(ECO_MIDPOINT_PROOF)/broken_midpoint.sv \
+	    || { echo "eco: the broken copy of dfe_midpoint equals the revision's"; exit 1; }
+	@for form in $(ECO_MIDPOINT_PROOF)/eco1/rtl/dfe_midpoint.sv $(ECO_MIDPOINT_PROOF)/broken_midpoint.sv; do \
+	    yosys -p "read_slang eco/midpoint_proof.sv $$form --top midpoint_proof; hierarchy -top midpoint_proof; \
+	        flatten; proc; opt; sat -prove written_reference written_design -show-inputs" \
+	        > $$form.proof.log 2>&1; \
+	done
+	@grep -q 'SAT proof finished - no model found: SUCCESS' $(ECO_MIDPOINT_PROOF)/eco1/rtl/dfe_midpoint.sv.proof.log \
+	    || { echo "eco: the written symbol is not proved, see $(ECO_MIDPOINT_PROOF)/eco1/rtl/dfe_midpoint.sv.proof.log"; exit 1; }
+	@grep -q 'SAT proof finished - model found: FAIL' $(ECO_MIDPOINT_PROOF)/broken_midpoint.sv.proof.log \
+	    || { echo "eco: the broken copy was not refuted, see $(ECO_MIDPOINT_PROOF)/broken_midpoint.sv.proof.log"; exit 1; }
+	@echo "eco: written symbol proved equal to the specification's form; the broken copy refuted"

@@ -1,11 +1,12 @@
 # Flatten a revision's synthesized netlist
-# The revision's RTL marks the modules that hold an ECO's logic with keep_hierarchy (dfe_change_read and
-# dfe_midpoint in ECO 1), so that synthesis maps them apart from the logic around them and the nets at their
+# The revision's RTL marks the modules that hold an ECO's logic with keep_hierarchy (dfe_change_half,
+# dfe_change_read and dfe_midpoint in ECO 1), so that synthesis maps them apart from the logic around them and the nets at their
 # ports stay single nets that the patch can start from. Each such module named in ECO_FLATTEN_REMAP is mapped
 # again here from its own RTL for the fewest cells, since every cell of it is added on the routed database
 # and the ECO's count of added cells is bounded: the mapper then works on a copy of the slow-corner Liberty
 # with every cell's area set to 1, which gives ripple logic. It is used where the path has time for that
-# (ECO 1's read of the change buffer); ECO 1's midpoint, 0.5 ns from its limit, keeps the synthesis mapping.
+# (ECO 1's halving at the read of the change buffer, and its select); ECO 1's midpoint, whose adder stands
+# behind the slicer's late output, keeps the synthesis mapping.
 # The netlist is then flattened without further optimization.
 #
 # Environment: ECO_FLATTEN_LIBS (Liberty files of every cell, the standard cells' slow corner first),

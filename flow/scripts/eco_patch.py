@@ -400,18 +400,60 @@ class Patch:
         self.synth = synth
         self.prefix = prefix
         self.ignore_ports = ignore_ports
-        self.database_values = Values(database)
-        self.synth_values = Values(synth)
         self.unmatched = set()
 
-        # Index every database net by its value, constants aside
-        self.by_value = {}
-        for net in set(database.driver) | set(database.loads):
-            value = self.database_values[net]
-            if value not in (0, MASK):
-                self.by_value.setdefault(value, []).append(net)
-        self.match_registers()
-        self.find_endpoints()
+        # Duplicate registers of the database count as one leaf: the flow gives each SRAM a register set of its
+        # own, so several flip-flops hold one function, and the revision's synthesis may merge them under
+        # another name than the one that the database's logic reads. A group whose member is a changed endpoint
+        # is taken apart again, since its members no longer stay equal.
+        excluded = set()
+        for attempt in range(20):
+            self.duplicate_of = self.duplicate_registers(excluded)
+            self.database_values = Values(database)
+            self.database_values.aliases = dict(self.duplicate_of)
+            self.synth_values = Values(synth)
+
+            # Index every database net by its value, constants aside
+            self.by_value = {}
+            for net in set(database.driver) | set(database.loads):
+                value = self.database_values[net]
+                if value not in (0, MASK):
+                    self.by_value.setdefault(value, []).append(net)
+            self.match_registers()
+            self.find_endpoints()
+            grouped = set(self.duplicate_of) | set(self.duplicate_of.values())
+            broken = {owner for owner, _, _ in self.changed if owner in grouped}
+            if not broken:
+                break
+            for owner in broken:
+                representative = self.duplicate_of.get(owner, owner)
+                excluded |= {name for name, other in self.duplicate_of.items() if other == representative}
+                excluded.add(representative)
+            progress(f"duplicate registers: {len(broken)} changed, their groups taken apart")
+        else:
+            fail("duplicate registers: the groups did not settle")
+        groups = len(set(self.duplicate_of.values()))
+        progress(f"duplicate registers: {len(self.duplicate_of) + groups} flip-flops in {groups} groups of equal ones")
+
+    def duplicate_registers(self, excluded):
+        """Map each flip-flop of the database to the first of its group of equal ones (same clock, data and
+        reset, found again until the groups settle, since a pipeline's second stages match only once its
+        first have)."""
+        database = self.database
+        flops = sorted(name for name in database.instances if database.is_state(name) and not database.is_block(name)
+                       and not CLOCK_GATE.fullmatch(database.masters[name]) and name not in excluded)
+        aliases = {}
+        for _ in range(50):
+            values = Values(database)
+            values.aliases = aliases
+            groups = {}
+            for name in flops:
+                groups.setdefault(self.register_key(database, values, name), []).append(name)
+            found = {name: group[0] for group in groups.values() if len(group) > 1 for name in group[1:]}
+            if found == aliases:
+                return aliases
+            aliases = found
+        fail("duplicate registers: the groups did not settle in 50 passes")
 
     # Pair flip-flops of the new netlist with those of the database that have the same inputs
     # Synthesis merges equal registers and keeps one name of each group, not always the same one, so a register
@@ -430,6 +472,9 @@ class Patch:
                      and not CLOCK_GATE.fullmatch(synth.masters[name])]
         holder = {name: name if name in database.instances else None for name in registers}
         paired = set()
+        self.synth_values.aliases = {name: self.duplicate_of[name] for name in registers if name in self.duplicate_of}
+        self.synth_values.values = {}
+        self.synth_values.supports = {}
         database_keys = {name: self.register_key(database, self.database_values, name)
                          for name in database.instances if SCAN_FLOP.fullmatch(database.masters[name])}
         for _ in range(50):
@@ -455,8 +500,9 @@ class Patch:
                 found += 1
             if not found:
                 break
-            self.synth_values.aliases = {name: held if held is not None else f"{name}#new"
-                                         for name, held in holder.items() if held != name}
+            self.synth_values.aliases = {name: self.duplicate_of.get(held, held) if held is not None else f"{name}#new"
+                                         for name, held in holder.items()
+                                         if held != name or held in self.duplicate_of}
             self.synth_values.values = {}
             self.synth_values.supports = {}
         self.holder = holder
@@ -641,7 +687,9 @@ class Patch:
         self.flop_inputs()
 
     def reference_of(self, name):
-        """The middle of the database registers that feed a new flip-flop and that it feeds."""
+        """The middle of the database registers that feed a new flip-flop, or of those that it feeds where none
+        feeds it. Its data input carries the new logic, and its output has a whole cycle to reach its loads (a
+        new symbol register goes beside the slicer, not beside the SRAMs that its output reaches)."""
         places = []
         stack = [net for pin, net in self.synth.instances[name].items()
                  if self.synth.direction(name, pin) == "input" and pin not in ("CLK", "RESET_B", "SET_B")]
@@ -659,6 +707,8 @@ class Patch:
                 continue
             stack.extend(self.synth_values.sources(net))
         stack = [net for pin, net in self.synth.instances[name].items() if self.synth.direction(name, pin) == "output"]
+        if places:
+            stack = []
         while stack and len(seen) < 4000:
             net = stack.pop()
             if net in seen:
@@ -778,7 +828,7 @@ class Patch:
             owner = self.synth.driver[net][0]
             if self.twin_of(owner) in self.database.instances:
                 fail(f"no database net carries the output of {owner}")
-            return self.realize_flop(owner, reference)
+            return self.realize_flop(owner, self.reference_of(owner))
         if leaf is not None:
             fail(f"no database net carries {leaf}")
         owner, pin = self.synth.driver[net]
@@ -1320,15 +1370,22 @@ def spread(edits, places, database, fixed=()):
         for name in places:
             if name in fixed:
                 continue
+            # Each net pulls with the weight of one pin, spread over its pins, so that a net with many loads
+            # (an enable that also reaches 32 flip-flops) does not draw a cell away from its data path
             points = []
             for net in by_owner.get(name, []):
+                net_points = []
                 for other in net_owners[net] - {name}:
                     point = places.get(other) or database.places.get(other)
                     if point:
-                        points.append((point, 1.0))
+                        net_points.append((point, 1.0))
                 point = database.place_of_net(net)
                 if point:
-                    points.append((point, weight(net)))
+                    net_points.append((point, weight(net)))
+                total = sum(share for _, share in net_points)
+                if total > 0:
+                    scale = max(share for _, share in net_points) / total
+                    points.extend((point, share * scale) for point, share in net_points)
             if points:
                 total = sum(share for _, share in points)
                 places[name] = (sum(x * share for (x, _), share in points) / total,
@@ -1442,7 +1499,8 @@ def prove_patch(patch, edits, removed, folder):
     database, synth = patch.database, patch.synth
     patched, renamed = patched_netlist(database, patch, edits, removed)
     patched_values = Values(patched)
-    patched_values.aliases = {new: old for old, new in renamed.items()}
+    patched_values.aliases = {name: other for name, other in patch.duplicate_of.items() if name not in renamed}
+    patched_values.aliases.update({new: patch.duplicate_of.get(old, old) for old, new in renamed.items()})
     for owner, flop in patch.flops.items():
         patched_values.aliases[plain(flop["name"])] = f"{owner}#new"
     cut_synth = {}

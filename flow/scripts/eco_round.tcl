@@ -490,6 +490,8 @@ eco_route $block $nets_before 1
 # it misses setup or hold, the cells are sized again on these parasitics, hold is repaired on the patch, and
 # the nets that this changes are routed again. Setup takes sizing and pin swaps only: a buffering move builds
 # its tree from the global routes, which stopped the resizer (RSZ-0074) on a net that the patch had loaded.
+# Its margin of 0.15 ns covers the routing of the resized cells' nets again: an ECO 1 round that sized to
+# +0.023 ns with a margin of 0.02 ns read -0.204 ns once those nets were routed and extracted.
 #
 # The extraction runs in a session of its own on a copy of the routed database: extract_parasitics orders
 # every net's wire again and drops the router's minimum-area patches, so that a database written after it
@@ -522,7 +524,7 @@ if {$repair_setup || $hold < 0} {
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
         eco_repair "setup repair on the extraction" \
-            {repair_timing -setup -setup_margin 0.02 -max_passes 10 -sequence sizeup,swap -verbose}
+            {repair_timing -setup -setup_margin 0.15 -max_passes 10 -sequence sizeup,swap -verbose}
         unset_case_analysis [get_ports scan_en]
         unset_case_analysis [get_ports test_mode]
     }
