@@ -206,9 +206,11 @@ multiplexers in front of ``new_symbol``. The script reconnects the D pins of ``d
 ``new_symbol`` to the new logic. The revision's synthesis keeps
 ``dfe_change_half``, ``dfe_change_read`` and ``dfe_midpoint`` as blocks of their own
 (``keep_hierarchy``), so that the read multiplexer's output and the symbols
-``new`` stay single nets that the patch starts from. The two blocks of the
-read are mapped again from their RTL for the fewest cells, ``dfe_midpoint``
-keeps the flow's mapping for delay, and the netlist is then flattened
+``new`` stay single nets that the patch starts from. ``dfe_change_read``
+(one multiplexer a bit) is mapped again from its RTL for the fewest cells;
+``dfe_change_half``, whose ANDs of the low bits are written whole so that they
+map to trees, and ``dfe_midpoint`` keep the flow's mapping, since both stand
+behind late nets; the netlist is then flattened
 (``flow/scripts/eco_flatten.tcl``). Synthesis merges the added logic with the
 logic around it otherwise, and the patch then copies the whole read multiplexer
 (540 gates in a trial) or the slicer.

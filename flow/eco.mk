@@ -52,7 +52,7 @@ define eco_synth
 endef
 ECO_RTL_eco1 = $(ECO1_RTL)
 # Modules that an ECO keeps and that are mapped again for the fewest cells (see flow/scripts/eco_flatten.tcl)
-ECO_FLATTEN_REMAP = dfe_change_half dfe_change_read
+ECO_FLATTEN_REMAP = dfe_change_read
 # The cells that the platform keeps out of synthesis, for the mapping of the modules that an ECO keeps
 ECO_FLATTEN_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ECO_FLATTEN_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -111,7 +111,7 @@
 +
 --- /dev/null
 +++ b/rtl/dfe_change_half.sv
-@@ -0,0 +1,25 @@
+@@ -0,0 +1,27 @@
 +// Half of each 9-bit part of a change-buffer entry, rounded toward zero. A module of its own, so that synthesis
 +// of the revision keeps the read multiplexer's output as one net in front of the halving.
 +(* keep_hierarchy *)
@@ -120,17 +120,19 @@
 +    output logic [17:0] halved
 +);
 +
-+    // (value + sign) >>> 1, with the sign carried up bit by bit: the read has time for a ripple, and it
-+    // takes fewer cells than the prefix adder that synthesis maps an addition to
++    // (value + sign) >>> 1: bit k takes bit k + 1 of the value, inverted where the value is negative and its
++    // bits 0 to k are all ones (low_bits(k) marks them). Each such AND is written whole, so that it maps to a tree rather than a ripple:
++    // the read multiplexer's output, which feeds it, arrives late in the cycle.
++    function automatic logic [7:0] low_bits(input int count);
++        return 8'((9'd2 << count) - 9'd1);
++    endfunction
++
 +    function automatic logic [8:0] halve(input logic [8:0] value);
 +        logic [8:0] result;
-+        logic       carry;
-+        carry = value[8];
 +        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-+            carry = carry & value[bit_index];
-+            result[bit_index] = value[bit_index + 1] ^ carry;
++            result[bit_index] = value[bit_index + 1] ^ (value[8] & (&(value[7:0] | ~low_bits(bit_index))));
 +        end
-+        result[8] = value[8] & ~carry;
++        result[8] = value[8] & ~(&value[7:0]);
 +        return result;
 +    endfunction
 +

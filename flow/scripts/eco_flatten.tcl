@@ -5,8 +5,8 @@
 # again here from its own RTL for the fewest cells, since every cell of it is added on the routed database
 # and the ECO's count of added cells is bounded: the mapper then works on a copy of the slow-corner Liberty
 # with every cell's area set to 1, which gives ripple logic. It is used where the path has time for that
-# (ECO 1's halving at the read of the change buffer, and its select); ECO 1's midpoint, whose adder stands
-# behind the slicer's late output, keeps the synthesis mapping.
+# (ECO 1's select at the read of the change buffer); ECO 1's halving and midpoint, which stand behind the
+# read multiplexer's and the slicer's late outputs, keep the synthesis mapping.
 # The netlist is then flattened without further optimization.
 #
 # Environment: ECO_FLATTEN_LIBS (Liberty files of every cell, the standard cells' slow corner first),

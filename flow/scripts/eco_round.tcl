@@ -496,24 +496,30 @@ eco_route $block $nets_before 1
 # The extraction runs in a session of its own on a copy of the routed database: extract_parasitics orders
 # every net's wire again and drops the router's minimum-area patches, so that a database written after it
 # broke the minimum-area rule on most nets (the eco2 round of 9d0323b: 19,334 violations on its GDS).
-set routed_db $::env(OBJECTS_DIR)/${eco}_routed.odb
-set routed_spef $::env(OBJECTS_DIR)/${eco}_routed.spef
-write_db $routed_db
-file delete $routed_spef
-if {[catch {exec env ECO_EXTRACT_DB=$routed_db ECO_EXTRACT_SPEF=$routed_spef $::env(OPENROAD_EXE) -exit -no_init \
-        -threads $::env(NUM_CORES) -no_splash $::env(FLOW_DIR)/scripts/eco_extract.tcl >@stdout 2>@1} message]
-        || ![file exists $routed_spef]} {
-    utl::error FLW 989 "The extraction of the routed round failed: $message"
-}
-file delete $routed_db
-foreach corner $corners {
-    set scaled $::env(OBJECTS_DIR)/${eco}_routed_$corner.spef
-    exec sed "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $::env(ECO_C_SCALES) $corner] PF/" $routed_spef > $scaled
-    read_spef -corner $corner $scaled
-}
-lassign [eco_slack routed] setup hold
-set repair_setup [expr {$setup < 0 && $start_setup >= 0}]
-if {$repair_setup || $hold < 0} {
+# Sizing after routing is repeated once where its own reroute leaves a miss: the nets of resized cells are
+# routed again, which moved an ECO 1 round from +0.010 ns sized to -0.213 ns.
+foreach pass {2 3} {
+    set suffix [expr {$pass == 2 ? "" : $pass - 1}]
+    set routed_db $::env(OBJECTS_DIR)/${eco}_routed.odb
+    set routed_spef $::env(OBJECTS_DIR)/${eco}_routed.spef
+    write_db $routed_db
+    file delete $routed_spef
+    if {[catch {exec env ECO_EXTRACT_DB=$routed_db ECO_EXTRACT_SPEF=$routed_spef $::env(OPENROAD_EXE) -exit -no_init \
+            -threads $::env(NUM_CORES) -no_splash $::env(FLOW_DIR)/scripts/eco_extract.tcl >@stdout 2>@1} message]
+            || ![file exists $routed_spef]} {
+        utl::error FLW 989 "The extraction of the routed round failed: $message"
+    }
+    file delete $routed_db
+    foreach corner $corners {
+        set scaled $::env(OBJECTS_DIR)/${eco}_routed_$corner.spef
+        exec sed "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $::env(ECO_C_SCALES) $corner] PF/" $routed_spef > $scaled
+        read_spef -corner $corner $scaled
+    }
+    lassign [eco_slack routed$suffix] setup hold
+    set repair_setup [expr {$setup < 0 && $start_setup >= 0}]
+    if {!$repair_setup && $hold >= 0} {
+        break
+    }
     set cells_routed [dict create]
     foreach inst [$block getInsts] {
         dict set cells_routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -541,10 +547,10 @@ if {$repair_setup || $hold < 0} {
         eco_repair "hold repair on the extraction" {repair_timing -hold -hold_margin 0.02 -max_passes 10 -verbose}
         eco_fence $fenced_nets 0
     }
-    eco_slack resized
+    eco_slack resized$suffix
     eco_legalize $block $cells_routed
     check_placement -verbose
-    eco_route $block $nets_routed 2
+    eco_route $block $nets_routed $pass
 }
 
 # Count the changes, antenna diodes apart as sign-off counts them
