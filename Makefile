@@ -159,6 +159,8 @@ signoff-summary:
 	echo "signoff: passed, $(SIGNOFF_VARIANTS)"
 
 # Judge each variant's database against the release bars, one run at a time for the memory
+# RELEASE_ARGS=--record also writes each run's figures into runs/signoff.csv (for a variant that has no row yet);
+# SIGNOFF_VARIANTS may name some of the variants.
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_LOGS)/release
@@ -166,7 +168,7 @@ release:
 	    case $$variant in base) config=$(SIGNOFF_CONFIG_base);; eco1) config=$(SIGNOFF_CONFIG_eco1);; \
 	        eco2) config=$(SIGNOFF_CONFIG_eco2);; esac; \
 	    echo "release: $$variant started, log in $(SIGNOFF_LOGS)/release/$$variant.log"; \
-	    signoff run $$config --release --out build/signoff/release_$$variant > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
+	    signoff run $$config --release $(RELEASE_ARGS) --out build/signoff/release_$$variant > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
 	    echo $$? > $(SIGNOFF_LOGS)/release/$$variant.status; \
 	done; \
 	failed=; \

@@ -284,13 +284,15 @@ Cells
 
 The patch's count comes from the round itself (``eco1_figures.txt``); the
 round prints a count over 400, and the revision's sign-off goal judges it. The round
-of ``make signoff`` at this plan's commit added 266 cells and moved 17 (283):
-36 new flip-flops (bit 18 of the 32 entries and the four that split merged
-sign registers, below), one scan hold cell, the read of bit 18 and the
-halving, the two midpoints and their selection, buffers for nets over the
-fanout limit, and one tie cell. The new flip-flops take the tie cells of the
+of ``make signoff`` at 1bdcb30 added 322 cells and moved 6 (328; sign-off
+counts 331): 36 new flip-flops (bit 18 of the 32 entries and the four that
+split merged sign registers, below), the halving and the select at the read,
+the two midpoints with their damping multiplexers, 16 buffers for nets over
+the fanout limit, one tie cell, and the cells that its sizing after routing
+resized and legalization moved. The new flip-flops take the tie cells of the
 database's own flip-flops within 40 um where those have room under the
-fanout limit. Antenna diodes are counted apart, as sign-off counts them.
+fanout limit. Antenna diodes are counted apart, as sign-off counts them (565
+in that round).
 
 ``make eco-cells`` synthesizes the kept blocks alone for reference.
 

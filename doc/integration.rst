@@ -279,20 +279,21 @@ views therefore differ from the base's only on the paths through the changed
 cells. Use the views of the revision that you build, and never mix the
 netlist of one variant with the parasitics of another.
 
-The figures below come from ``make signoff`` at commit fe3c788
-(``runs/2026-12-24-eco1-read-side.rst``); the views of all three variants were
-built from those databases by ``make views`` and passed ``make check-views``.
-Both revisions' netlists are proved equal to their RTL by sign-off's ``equiv``,
-but neither meets setup: use their views for integration trials, not for a
-tape-out.
+The figures below come from ``make signoff`` at commit 1bdcb30 in a fresh
+clone (``runs/2026-12-24-eco1-rounding-bit.rst``); the views of all three
+variants were built from those databases by ``make views`` and checked by
+``make check-views`` in the same clone (PASS for the three variants). Both revisions' netlists are proved equal to
+their RTL by sign-off's ``equiv`` and meet setup and hold at every corner; they
+are not signed off, since each misses the mutant bar by one mutant that no
+port shows (README, Open).
 
 ===================================  ====================  ====================  ====================  ==========================
 Figure                               base                  ``eco1``              ``eco2``              Run
 ===================================  ====================  ====================  ====================  ==========================
-cells added and moved                none                  283 (266 added)       17 (17 added)         ECO round
-setup WNS, func, slow                +0.395 ns             -1.394 ns             -1.394 ns             sign-off
-hold WNS, fast                       +0.051 ns             +0.049 ns             +0.050 ns             sign-off
-pins over a slew limit               0                     0                     1 (``B_ADDR[6]``)     sign-off
+cells added and moved                none                  328 (322 added)       17 (17 added)         ECO round
+setup WNS, func, slow                +0.395 ns             +0.068 ns             +0.068 ns             sign-off
+hold WNS, fast                       +0.051 ns             +0.049 ns             +0.049 ns             sign-off
+pins over a slew limit               0                     0                     0                     sign-off
 flip-flops on the scan chains        11,534                11,570                11,572                ``make scan-shift``
 ===================================  ====================  ====================  ====================  ==========================
 

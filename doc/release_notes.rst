@@ -58,31 +58,25 @@ the README, with the machine's ``signoff`` command as the sign-off.
 Status of release 1.0
 ---------------------
 
-Release 1.0 is not yet made: its run, ``make signoff`` and ``make release``
-on the three variants from one fresh clone, has not passed. ``make release``
-after ``make signoff`` at fe3c788 (in the build folder of that day) passed the
-base and failed both revisions on mutants, setup and the record, and
-``eco2`` on one slew pin as well. Where each
-variant stands:
+Release 1.0 is not made: its revisions are not signed off. The run of record
+is ``make signoff`` at commit 1bdcb30 in a fresh clone, whose ``build/`` was
+empty at the start of the day; its base stages were built there at 58f41a8
+by ``make repair`` and kept at 1bdcb30, since their inputs had not changed
+(the README gives the stage times). ``make release`` followed in the same
+clone. Where each variant stands:
 
-- The base design is signed off by the one-piece ``make signoff`` at commit
-  2ba8800 (``runs/2026-12-24-one-piece.rst``): SIGNOFF PASS with 30 checks,
-  every own check passing, and the release bars met on the same database.
-- The base of the current flow, with timing-driven placement, passed every
-  sign-off check and own check at commit ea86f36 but the record comparison,
-  which the change moved as intended (setup +0.395 ns against +0.088 ns);
-  ``runs/signoff.csv`` was then renewed on that database
-  (``runs/2026-12-24-timing-driven-placement.rst``).
-- The base of the current flow passed sign-off again at 9d0323b (SIGNOFF
-  PASS, 30 checks, record 16 of 16), built from an empty build folder by
-  ``make repair`` and ``make signoff``.
-- ``eco1`` and ``eco2`` (make signoff at fe3c788, with ECO 1 halving the
-  change where the cancellation reads it): both are routed with no router
-  violation and pass equiv, rtl, gatesim, frozen, routing, DRC, LVS, IR and
-  their goals (283 cells added and moved in ``eco1``, 17 in ``eco2``), and
-  their own checks. Both miss setup by 1.394 ns at the 16 D pins of
-  ``new_symbol`` and the mutant bar by one mutant that no port shows;
-  ``eco2`` has one slew pin over (``runs/2026-12-24-eco1-read-side.rst``).
+- The base: SIGNOFF PASS (29 checks; the lock comparison is not applicable in
+  a clone without the locked copy) with setup +0.395 ns, hold +0.051 ns and
+  102.1 mW, every own check passing. Its database is equal to the byte to the
+  one built in the working folder that morning, which passed with 30 checks
+  and the release bars at fe3c788.
+- ``eco1``: routed with no router violation; setup +0.068 ns and hold
+  +0.049 ns at sign-off; 328 cells added and moved; equiv, rtl, gatesim,
+  frozen, routing, DRC, LVS, electrical, IR, goals and every own check pass.
+  It misses the mutant bar by one mutant (25 of 30, the bar 26).
+- ``eco2``: 17 cells added; setup +0.068 ns, hold +0.049 ns, no slew or
+  capacitance miss; the same checks pass, and it misses the mutant bar by
+  the same mutant.
 
 Open items
 ----------
@@ -90,15 +84,10 @@ Open items
 ``signoff/pending`` lists every miss of a sign-off check with its figure, and
 the README's Status section lists the rest with their reasons. The main ones:
 
-- ECO 1's setup at ``new_symbol``: the midpoint's rounding runs as a carry
-  after the subtractor's sign, and the damping multiplexer drives a long
-  net; a form that selects by the sign at the end was routed once and was
-  worse. The gap of about 2 ns between the round's repair estimate and its
-  routed result is not explained.
-- Mutants on the revisions: 25 of 30 against 26, the fifth survivor being in
-  the damped symbol, which no later sweep reads at one lane.
-- ``eco2``'s slew pin at residual bank 3's ``B_ADDR[6]``: the patch should
-  keep a register's own driver where synthesis merged equal registers the
-  other way.
-- The current flow must run once as ``make signoff`` from a fresh clone, then
-  ``make release``.
+- Mutants on the revisions: 25 of 30 against 26. The fifth survivor is in
+  ECO 1's midpoint adder, whose output, the symbol written in a damped sweep,
+  is read by no later sweep at one lane and shown at no port; the bench may
+  not reach inside the design, so no run can catch it.
+- The release run itself: one ``make signoff`` at one commit from an empty
+  ``build/`` followed by ``make release`` has not been made (the base stages
+  of the run of record come from an earlier commit with the same inputs).

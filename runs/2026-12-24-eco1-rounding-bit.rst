@@ -97,11 +97,34 @@ Halving and select apart (7eb25de, ``make signoff`` from a fresh clone)
   here, after its base sign-off had passed (SIGNOFF PASS, 29 checks, 1,529 s;
   the base database equal to the byte to the one of the day's main build).
 
-ANDs written whole, sizing repeated (the next commit)
+ANDs written whole, sizing repeated (1bdcb30, ``make signoff`` from a fresh clone)
   ``dfe_change_half`` writes each AND of the low bits whole and keeps the
-  flow's mapping, so that it maps to a tree (320 patched cells); the sizing
-  after routing is repeated once where its own reroute leaves a miss. Its
-  figures are in the README.
+  flow's mapping, so that it maps to a tree (SAT-proved equal to the ripple
+  form); the sizing after routing is repeated once where its own reroute
+  leaves a miss. Patched 320 cells (36 flip-flops, 16 fanout buffers, one tie
+  cell); +0.255 ns with the estimate, -0.809 routed (TNS -6.293), +0.160
+  resized, +0.174 after the second routing, so no third pass; +0.068 ns at
+  the end and at sign-off, hold +0.049 ns. 322 cells added, 6 moved (328;
+  sign-off counts 331), 13 resized, 565 antenna diodes, 753 nets rerouted,
+  0 router violations; round 1,920 s at 12 threads.
+
+ECO 2 on it (1bdcb30)
+  One changed endpoint (``bridge_rdata[8]``), two new flip-flops, 17 cells
+  added, 4 removed, 8 proved points, 137 nets rerouted, 0 router violations;
+  setup +0.068 ns and hold +0.049 ns before and after; no slew, capacitance or
+  fanout miss (sign-off ``electrical`` passes; the pin of fe3c788 is gone);
+  round 1,549 s.
+
+Sign-off at 1bdcb30
+  Base SIGNOFF PASS (29 checks, lock not applicable in the clone). ``eco1``:
+  27 passed; ``slack`` failed only because its pending row had no miss left
+  under it, ``mutants`` (25 of 30) and ``record`` open. ``eco2``: 26 passed;
+  ``slack`` and ``electrical`` failed the same way, ``mutants`` and
+  ``record`` open. Own checks: four-state on both netlists and scan shift
+  (11,570 and 11,572 flip-flops on 16 chains) pass on both. The stale rows
+  were removed, and each revision's figures were written to
+  ``runs/signoff.csv`` by ``signoff run --record`` with ``--only`` on the
+  checks that give them, on the same databases.
 
 Mutants
 -------

@@ -33,6 +33,16 @@ Date        RTL         Change                                             Stage
             (ea86f36)   the repair stage; all checks but record pass
 2026-12-24  eco1 patch  ECO 1 round in make signoff; equiv, gatesim,      eco1              -1.724    -390.0    +0.049     n/a       0    5.34 mm2
             (ea86f36)   frozen and setup fail (own extraction)
+2026-12-24  eco1 patch  rounding bit from delta's sign, ripple adder;      eco1              -0.750    -1.725    +0.047     n/a       0    5.34 mm2
+            (7eb25de^)  ECO 1 round in the working folder
+2026-12-24  eco1 patch  prefix adder, placement by data path; ECO 1       eco1              -0.204    -0.399    +0.049     n/a       0    5.34 mm2
+            (7eb25de^)  round in the working folder
+2026-12-24  eco1 patch  halving and select apart; make signoff in a      eco1              -0.213    -0.398    +0.049     n/a       0    5.34 mm2
+            (7eb25de)   fresh clone, stopped after its ECO 1 round
+2026-12-24  eco1 patch  ANDs of the halving as trees, sizing repeated;    eco1              +0.068    0         +0.049     n/a       0    5.34 mm2
+            (1bdcb30)   make signoff in a fresh clone; mutants open
+2026-12-24  eco2 patch  duplicated registers as one leaf; make signoff    eco2              +0.068    0         +0.049     n/a       0    5.34 mm2
+            (1bdcb30)   in a fresh clone; mutants open
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -57,6 +67,8 @@ The runs that decided something have a record of their own:
 * ECO 1 on the routed base (``2026-12-24-eco1-timing.rst``)
 * ECO 1 with the halving at the read of the change buffer, and make signoff at
   fe3c788 (``2026-12-24-eco1-read-side.rst``)
+* ECO 1's written symbol without the subtractor, ECO 2's duplicated registers,
+  and make signoff at 1bdcb30 (``2026-12-24-eco1-rounding-bit.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

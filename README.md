@@ -10,43 +10,46 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-The latest whole run is `make signoff` at commit fe3c788 on 2026-12-24, in the
-build folder of that day: the base (timing-driven placement, 12 threads) built
-that morning at 9d0323b by `make repair` and unchanged since, then the ECO 1
-round, the ECO 2 round and the three sign-off runs with their own checks. The
-base ended in **SIGNOFF PASS** (30 checks, record 16 of 16) with setup
-+0.395 ns, hold +0.051 ns and 102.1 mW, the figures of the timing-driven build
-at ea86f36 (`runs/2026-12-24-timing-driven-placement.rst`). The revisions are
-not signed off. ECO 1 now keeps the whole change in the change buffer and
-halves it where the cancellation reads it (`runs/2026-12-24-eco1-read-side.rst`):
-the buffer's 576 registers and `dx_word` meet setup, `eco1` passes 28 of its
-checks (equiv, rtl, gatesim, frozen, routing, DRC, LVS, electrical among them,
-283 cells added and moved), and misses setup by 1.394 ns at the 16 D pins of
-`new_symbol`, the damped symbol written to the symbol bank, and the mutant bar
-by one mutant (25 of 30, the bar 26). `eco2` carries both; its routing and DRC
-are clean again, since a round's extraction no longer rewrites the database's
-wires, and one slew pin stays open (see Open and `signoff/pending`).
+The latest whole run is `make signoff` at commit 1bdcb30 on 2026-12-24, in a
+fresh clone whose `build/` was empty at the start of the day: `make repair`
+there at 58f41a8 built the base (timing-driven placement, 12 threads) to a
+database equal to the byte to the one built that morning in the working
+folder, and `make signoff` at 1bdcb30, whose base stages had unchanged inputs
+and were kept, ran the ECO 1 and ECO 2 rounds, the three sign-off runs and
+the own checks (`runs/2026-12-24-eco1-rounding-bit.rst`). The base ended in
+**SIGNOFF PASS** (29 checks; lock not applicable in a clone without the
+locked copy) with setup +0.395 ns, hold +0.051 ns and 102.1 mW. Both
+revisions now meet setup and hold at every corner, pass their electrical,
+routing, DRC, LVS, equivalence and frozen checks and their own checks, and
+stay under 400 changed cells (`eco1` 328 added and moved, `eco2` 17). Neither
+is signed off: each misses the mutant bar by one (25 of 30, the bar 26), the
+fifth survivor sitting in ECO 1's midpoint adder, whose output, the symbol
+written in a damped sweep, no later sweep and no port reads (see Open). The
+revisions' sign-off runs of 1bdcb30 also reported their slack, electrical and
+record items against pending rows that no miss stood under any more; those
+rows are gone and the revisions' rows in `runs/signoff.csv` were recorded
+from the same databases.
 
 ## Targets and results
 
-| Target | Specification | Base, timing-driven build (ea86f36; same figures at 9d0323b and fe3c788) | `eco1` and `eco2`, make signoff at fe3c788 |
+| Target | Specification | Base, timing-driven build (ea86f36; the same database at 9d0323b, fe3c788 and 1bdcb30) | `eco1` and `eco2`, make signoff at 1bdcb30 |
 |---|---|---|---|
-| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | -1.394 ns at the slow corner, 16 endpoints (D pins of `new_symbol`); the change buffer and `dx_word` meet it (`eco2`: the same) |
-| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | met (sign-off `slack`: only the func slow-corner item fails) |
-| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | +0.049 ns (`eco2` +0.050 ns), sign-off |
+| Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | slow +0.068 ns (`eco2` +0.068 ns), TNS 0; worst endpoints `dx_word` and `new_symbol` |
+| Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | met (sign-off `slack`, every item) |
+| Hold, func and shift | >= 0 at every corner | fast +0.051 ns, typical +0.115 ns, slow +0.201 ns, both modes | +0.049 ns (`eco2` +0.049 ns), sign-off |
 | 8-tap frame, last sample to last soft symbol | <= 19,999 cycles | 15,547 (one lane, one sweep; bench workload run) | unchanged (bench of each revision, 12 of 12 runs) |
 | Lanes | 1 to 2 | 1 (see below) | 1 |
-| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 266 cells added, 17 moved, 1 removed, 36 new flip-flops (`eco2`: 17 added, 4 removed, 2 new flip-flops) |
+| Synthesized cells | about 33,000; sign-off bar 1.5 times the 66,000 ceiling | 59,416 logic cells as sign-off's `size` counts them (ABC buffers and ties aside, bar 99,000); 124,104 cells from Yosys with those; 11,534 flip-flops | 322 cells added, 6 moved, 1 removed, 36 new flip-flops, 13 resized (`eco2`: 17 added, 4 removed, 2 new flip-flops) |
 | Core and die | 46% start, 1.5:1; die at most 5,440,000 um2 | core 2,829 x 1,886 um (5.34 mm2), die 2,849.28 x 1,908.90 um (5,438,991 um2) | same outline (frozen) |
 | Utilization | 46% at the floorplan; 42 to 56% is the project's own check window | 46.0% at the floorplan; 51.2% final (1.552 mm2 of cells and 1.182 mm2 of macros, fill aside) | cell area 1.560 mm2 (`eco2` 1.561 mm2), sign-off figures |
-| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 830 nets rerouted (`eco2`: 163); sign-off routing passes on both |
+| Routing overflow, router violations | 0 | 0 at global routing, 0 after detailed routing and after each repair pass | 0 router violations; 753 nets rerouted (`eco2`: 137); sign-off routing passes on both |
 | Antennas | 0 | 0 | 0 (sign-off) |
 | DRC, LVS | clean | DRC: 0 markers, 590 rules of the kit's main deck (extra rules left out, see Status); LVS: 12 of 12 items (SRAMs as the kit's black boxes) | DRC and LVS pass on both (main deck, as for the base) |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over (`eco2`: 1, B_ADDR[6] of residual bank 3 at 1.323 ns, see Open) |
-| Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | 102.5 mW (`eco2` 102.5 mW) |
+| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over on both |
+| Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | 102.4 mW (`eco2` 102.4 mW) |
 | Static IR drop per rail | 3% | worst rail 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | sign-off `ir` passes on both |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench, gatesim, coverage, equiv and rtl pass; mutants 25 of 30 against 26 (one survivor in the damped symbol that no port shows, see Open) |
-| ECO size | at most 400 cells added or moved per ECO | none | 283 added and moved (sign-off counts 286); `eco2` 17 |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench, gatesim, coverage, equiv and rtl pass; mutants 25 of 30 against 26 (one survivor in the damped symbol that no port shows, see Open); control mutants pass |
+| ECO size | at most 400 cells added or moved per ECO | none | 328 added and moved (sign-off counts 331); `eco2` 17 |
 | Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | 16 chains, 11,570 of 11,570 flip-flops (`eco2` 11,572); four-state passes on the synthesized and final netlists of both |
 
 ## Lane count
@@ -93,8 +96,9 @@ Closed:
   repair stage's second pass now also mends slew misses, which this build
   showed at two SRAM inputs (`runs/2026-12-24-timing-driven-placement.rst`).
 - Hand-off views (`make views`, `make check-views`), built and checked for
-  the base, `eco1` and `eco2` at fe3c788 (133 to 166 s a variant, three
-  single-thread jobs), with their use in `doc/integration.rst`.
+  the base, `eco1` and `eco2` from the databases of `make signoff` at 1bdcb30
+  (three single-thread jobs beside the release run), with their use in
+  `doc/integration.rst`.
 - ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
   patches in `eco/`, with their benches passing (`make eco-bench`).
 - `make signoff` builds the base, runs the ECO scripts `make eco1` and
@@ -104,15 +108,26 @@ Closed:
   flip-flops on existing clock leaves (bit 18 of each change-buffer entry on
   its entry's gated clock) and into their scan chains, route incrementally
   with no router violation, and prove the patched netlist equal to the
-  synthesis of the patched RTL before any edit (60 points for `eco1`, 21 for
-  `eco2` at fe3c788), with ABC's `iprove` ahead of Yosys's SAT solver; the
+  synthesis of the patched RTL before any edit (54 points for `eco1`, 8 for
+  `eco2` at 1bdcb30), with ABC's `iprove` ahead of Yosys's SAT solver; the
   prover's own self-test (`make eco-patch-test`, in CI) must prove an equal
   miter and refute an unequal one.
-- ECO 1's setup miss at the change buffer (-1.352 ns at 9d0323b) is gone: the
-  buffer keeps the whole change and a flag of its damping, and the halving is
-  done where the cancellation reads an entry (`dfe_change_read`). The
-  revision's synthesis keeps the ECO's blocks apart and maps them again for
-  the fewest cells (`flow/scripts/eco_flatten.tcl`).
+- ECO 1 meets setup: +0.068 ns at sign-off at 1bdcb30 (`eco2` the same),
+  from -1.352 ns at 9d0323b and -1.394 ns at fe3c788. The change buffer
+  keeps the whole change and a flag of its damping; `dfe_change_half` halves
+  the change where the cancellation reads an entry and `dfe_change_read`
+  selects by the flag at the end; `dfe_midpoint` forms the written symbol
+  with one prefix adder behind the slicer's output, its rounding bit taken
+  from `x_old` and the sign of `delta` rather than from the subtractor. The
+  written symbol is proved equal to the specification's form for every input
+  (`make eco-midpoint-proof`, in CI). The round sizes again after its own
+  reroute where that leaves a miss (`runs/2026-12-24-eco1-rounding-bit.rst`).
+- The ECO patch script counts the database's equal flip-flops (the flow's
+  register set for each SRAM) as one leaf, so that `eco2` no longer rewires
+  the write crossbar to residual bank 3's address registers: its slew miss
+  at `B_ADDR[6]` is gone (0 pins over at sign-off), and its patch has one
+  changed endpoint where it had ten. New flip-flops are placed beside the
+  registers that feed them.
 - The eco2 round no longer damages the routing: a round's extraction runs in a
   session of its own, since `extract_parasitics` rewrote every wire without
   the router's minimum-area patches (163 nets rerouted at fe3c788 against
@@ -124,39 +139,27 @@ Closed:
   stopped before it wrote anything).
 
 Open:
-- `eco1` misses setup by 1.394 ns at the slow corner at the 16 D pins of
-  `new_symbol`, the damped symbol that goes to the symbol bank (`eco2` the
-  same); every other endpoint meets it. In the worst path the midpoint's
-  rounding runs as a carry from the subtractor's sign through the upper bits,
-  and the damping multiplexer drives 172 fF. A form that keeps both roundings
-  and selects by the sign at the end was routed once outside `make signoff`
-  and was worse (-2.574 ns after sizing); see
-  `runs/2026-12-24-eco1-read-side.rst`.
-- Mutants on both revisions: 25 of 30 caught against 26. The fifth survivor
-  (dfe_midpoint's sum with bit 7 of the new symbol stuck at 0) changes only
-  the symbol written in a damped sweep; with one lane a damped sweep is a
-  frame's last, so no later sweep reads that symbol and no port shows it. The
-  other four are the base's.
-- `eco2` leaves one slew miss at residual bank 3's B_ADDR[6] (1.323 ns against
-  0.5952 ns): its patch reconnects nine registers of the write crossbar to the
-  equal address registers of residual bank 3, 600 um away, because the
-  revision's synthesis merged those registers the other way. The proof and
-  equiv pass; the patch script does not yet prefer the register's own driver.
-- The revisions have no row in `runs/signoff.csv`: a `--record` run waits
-  until each passes but for the record.
-- The last whole run was `make signoff` in a build folder whose base was made
-  that morning (9d0323b) by `make repair`, not one `make signoff` from a fresh
-  clone with an empty `build/`. Times in `build/flow/stage_times.txt` of that
-  day: synth 70 s, global place 300 s, CTS 491 s, route 1,749 s, final
-  280 s, repair 2,148 s; at fe3c788 the eco1 round 1,945 s, the eco2 round
-  1,386 s, sign-off of base, eco1 and eco2 1,509 s, 2,907 s and 2,768 s
-  (one at a time, own checks beside each).
-- `make release` ran on the three variants after `make signoff` at fe3c788
-  (`build/signoff_logs/release/`): the base passed (SIGNOFF PASS, 30 checks,
-  with the release bars); `eco1` failed mutants, slack and record (28
-  passed), `eco2` failed mutants, slack, electrical and record (27 passed),
-  since a release run takes no pending row. Release 1.0 is therefore not
-  made.
+- Mutants on both revisions: 25 of 30 caught against 26 (control mutants 20
+  of 20). The fifth survivor (`propagate_0[7]` stuck at 1 in
+  `dfe_midpoint`'s adder) changes only the symbol written in a damped sweep;
+  with one lane a damped sweep is a frame's last, so no later sweep reads that
+  symbol and no port shows it, and the bench may not reach inside the design.
+  The other four are the base's. Both revisions are therefore not signed off
+  (`signoff/pending`).
+- The whole run was not one `make signoff` from an empty `build/` at one
+  commit: the fresh clone's base stages were built at 58f41a8 by
+  `make repair` (synth 94 s, global place 334 s, CTS 555 s, route 2,201 s,
+  final 398 s, repair 2,918 s beside other runs), a `make signoff` at
+  7eb25de was stopped after its base sign-off and ECO 1 round, and
+  `make signoff` at 1bdcb30 kept the base stages, whose inputs had not
+  changed, and ran the rest: eco1 round 1,920 s, eco2 round 1,549 s,
+  sign-off of base, eco1 and eco2 1,438 s, 1,710 s and 1,619 s, one at a
+  time with their own checks beside each (`build/flow/stage_times.txt`).
+- `make release` at 1bdcb30 in the same clone: the base's release run was
+  started right after `make signoff`, and the revisions' release runs follow
+  it one at a time; the revisions cannot pass the release bars while the
+  mutant bar is missed (a release run takes no pending row). Release 1.0 is
+  therefore not made.
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
@@ -215,6 +218,7 @@ the function part) on this machine (15 cores), within the aim of 20 minutes.
 | `make four-state`, `four-state-final` | Icarus four-state reset check on the synthesized and the final netlist |
 | `make scan-shift` | shift a pattern through all 16 scan chains of the final netlist (Verilator, cells from Liberty) and require every SRAM memory enable to stay low at each clock edge of its port |
 | `make scan-shift-broken` | the same on a copy with one chain link swapped or cut, or one SRAM enable tied high (`SCAN_SHIFT_BREAK=swap`, `cut` or `enable`), which must fail |
+| `make eco-midpoint-proof`, `eco-patch-test` | SAT proof of ECO 1's written symbol against the specification's form, with a broken copy that must be refuted; the ECO patch prover on an equal and an unequal miter (both in CI) |
 | `make eco1`, `make eco2` | the ECO scripts on the routed database: `eco1` from the repair stage's result, `eco2` from `eco1`'s, each with its synthesis of the patched RTL, incremental placement and routing, its own extraction check and GDS |
 | `make signoff` | every stage to GDS, the repair stage and both ECO rounds, then for each variant its own checks beside its whole sign-off run, one sign-off run at a time beside the rounds; stage times in `build/flow/stage_times.txt` |
 | `make release` | the sign-off run with the release bars for each variant, one after another |
