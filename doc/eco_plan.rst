@@ -416,7 +416,9 @@ again until the groups settle, and takes a group apart as soon as one of its
 members is a changed endpoint. An endpoint that reads another member of its
 group is then unchanged, and a copied gate that needs a group's value takes
 the nearest member. On the ECO 2 start database of fe3c788 this left one
-changed endpoint (``bridge_rdata[8]``) where there were ten.
+changed endpoint (``bridge_rdata[8]``) where there were ten; the ECO 2 round
+of ``make signoff`` at 1bdcb30 then added 17 cells, and sign-off found no pin
+over a slew, capacitance or fanout limit.
 
 Timing of the set path
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,8 @@ is ``make signoff`` at commit 1bdcb30 in a fresh clone, whose ``build/`` was
 empty at the start of the day; its base stages were built there at 58f41a8
 by ``make repair`` and kept at 1bdcb30, since their inputs had not changed
 (the README gives the stage times). ``make release`` followed in the same
-clone. Where each variant stands:
+clone: the base passed with the release bars, and ``eco1`` and ``eco2`` each
+passed 29 checks and failed the mutant bar alone. Where each variant stands:
 
 - The base: SIGNOFF PASS (29 checks; the lock comparison is not applicable in
   a clone without the locked copy) with setup +0.395 ns, hold +0.051 ns and

@@ -153,3 +153,14 @@ the patch then has one changed endpoint (``bridge_rdata[8]``), 17 new cells
 and 12 proved points; on ECO 1's start database 616 flip-flops form 160 groups
 and six groups are taken apart (the symbol banks' write registers that ECO 1
 changes).
+
+Release runs
+------------
+
+``make release`` in the same clone, one variant at a time (the base's run
+started at 1bdcb30; 208a52b, which changed only pending rows, records and
+documents, was pulled before the revisions' runs): base SIGNOFF PASS (29
+checks); ``eco1`` and ``eco2`` SIGNOFF FAIL with 29 checks passed and
+mutants failed (25 of 30, the bar 26), the only item. ``make views`` and
+``make check-views`` passed for the three variants in the same clone. CI
+from a fresh clone of 208a52b passed in 1,184 s beside the release runs.

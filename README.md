@@ -28,7 +28,8 @@ written in a damped sweep, no later sweep and no port reads (see Open). The
 revisions' sign-off runs of 1bdcb30 also reported their slack, electrical and
 record items against pending rows that no miss stood under any more; those
 rows are gone and the revisions' rows in `runs/signoff.csv` were recorded
-from the same databases.
+from the same databases. `make release` then passed the base and failed
+each revision on mutants alone (29 checks passed on each).
 
 ## Targets and results
 
@@ -155,11 +156,12 @@ Open:
   changed, and ran the rest: eco1 round 1,920 s, eco2 round 1,549 s,
   sign-off of base, eco1 and eco2 1,438 s, 1,710 s and 1,619 s, one at a
   time with their own checks beside each (`build/flow/stage_times.txt`).
-- `make release` at 1bdcb30 in the same clone: the base's release run was
-  started right after `make signoff`, and the revisions' release runs follow
-  it one at a time; the revisions cannot pass the release bars while the
-  mutant bar is missed (a release run takes no pending row). Release 1.0 is
-  therefore not made.
+- `make release` in the same clone (started at 1bdcb30; 208a52b, which
+  changed only the pending rows, records, documents and the release target's
+  arguments, was pulled before the revisions' runs): the base passed (SIGNOFF
+  PASS with the release bars, 29 checks); `eco1` and `eco2` each passed 29
+  checks and failed only mutants, since a release run takes no pending row.
+  Release 1.0 is therefore not made.
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
@@ -193,7 +195,8 @@ flat-timing script across levels: sign-off times the whole block at once.
 
 The test command is `make ci` (what `.ci/run` runs). It runs two parts at
 once, each into its own log under `build/ci/`. The function part runs the
-model's self-test and `signoff run signoff/iapetus_dfe.toml --only
+model's self-test, the ECO patch prover's self-test, ECO 1's midpoint proof
+and `signoff run signoff/iapetus_dfe.toml --only
 lock,design,bench,mutants,coverage`. The layout part runs the flow through
 global placement, then side by side its constraint, macro and supply checks,
 `signoff run --early` on the globally placed database, and the floorplan and
@@ -203,7 +206,9 @@ other flows, 744 s (commit e6c9b5d), 942 s (commit 55b8c40), 407 s (commit
 2ba8800) and, at low priority beside the ECO and sign-off runs, 907 s (commit
 ea86f36, timing-driven placement) and, at low priority beside the release
 runs, 885 s (commit 1622326: the ECO patch prover's self-test is in
-the function part) on this machine (15 cores), within the aim of 20 minutes.
+the function part) and, at low priority beside the release runs, 1,184 s
+(commit 208a52b: ECO 1's midpoint proof is in the function part) on this
+machine (15 cores); the last is just within the aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
