@@ -60,7 +60,7 @@ Status of release 1.0
 
 Release 1.0 is not made: its revisions are not signed off. The run of record
 is ``make signoff`` at commit 1bdcb30 in a fresh clone, whose ``build/`` was
-empty at the start of the day; its base stages were built there at 58f41a8
+empty when the clone was made; its base stages were built there at 58f41a8
 by ``make repair`` and kept at 1bdcb30, since their inputs had not changed
 (the README gives the stage times). ``make release`` followed in the same
 clone: the base passed with the release bars, and ``eco1`` and ``eco2`` each

@@ -10,8 +10,8 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-The latest whole run is `make signoff` at commit 1bdcb30 on 2026-12-24, in a
-fresh clone whose `build/` was empty at the start of the day: `make repair`
+The latest whole run is `make signoff` at commit 1bdcb30 on 2026-12-24/25, in
+a fresh clone whose `build/` was empty when it was made (20:24 UTC): `make repair`
 there at 58f41a8 built the base (timing-driven placement, 12 threads) to a
 database equal to the byte to the one built that morning in the working
 folder, and `make signoff` at 1bdcb30, whose base stages had unchanged inputs
