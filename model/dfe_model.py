@@ -330,3 +330,29 @@ def detect_frame(table, samples, tap_words, config):
 
     result.symbols = symbols
     return result
+
+
+def detect_held_frame(tap_words, config, banks):
+    """Detect a frame with test_mode held high through its first sweep, after a frame that left banks.
+
+    While test_mode is high every macro enable is held low (specification, section Test): the copy writes no
+    residual and the first sweep writes no symbol, so the banks keep the previous frame's symbols. Only a frame
+    whose taps all have zero gain has a result that follows from that: no row has energy, so each row's soft
+    value in the second sweep is the symbol that the banks hold (section "Scaling and refresh"), and the row
+    writes it back unchanged. test_mode must fall after the first sweep's last row and before the second
+    sweep's first row."""
+    if config.revision not in REVISIONS:
+        raise ValueError("unknown revision %s" % config.revision)
+    taps = select_taps(tap_words)
+    if not taps:
+        raise ValueError("a tap list holds at least one word")
+    if any(tap.gain_i or tap.gain_q for tap in taps):
+        raise ValueError("a held frame's result is defined only when every tap has zero gain")
+    sweeps = 2 if len(taps) <= config.two_sweep_max else 1
+    if sweeps != 2:
+        raise ValueError("a held frame needs a second sweep, so at most %d taps" % config.two_sweep_max)
+    result = FrameResult(taps=taps, list_too_long=len(tap_words) > MAX_TAPS, sweeps=sweeps)
+    last_row = ROWS - 1 - config.guard
+    result.soft_values = [list(banks[row]) for row in range(last_row + 1)]
+    result.symbols = [list(row) for row in banks]
+    return result

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import frames
 import gen_cases
 from dfe_model import (COLUMNS, ROWS, Config, FrameResult, Tap, cancel_tap, damp, decode_tap,
-                       detect_frame, encode_tap, phase_table, phasor, reciprocal,
+                       detect_frame, detect_held_frame, encode_tap, phase_table, phasor, reciprocal,
                        row_beats, select_taps)
 
 TABLE = phase_table()
@@ -203,6 +203,31 @@ def test_clamp_parts():
     counts = [(r.saturations_i, r.saturations_q, r.sweep_saturations[0], r.sweep_saturations[1])
               for r in results]
     assert counts == [(1, 0, 1, 0), (0, 1, 1, 0), (1, 0, 0, 1), (0, 1, 0, 1), (0, 0, 0, 0)], counts
+
+
+def test_held_frame():
+    case = gen_cases.held_banks()
+    first, held = case.frames
+    assert held.held and not first.held
+    before = case_results(case_of(case, [first]))[0]
+    undamped = case_results(case_of(case, [first]), "base")[0]
+    assert before.sweeps == 2 and before.symbols != undamped.symbols
+    result = detect_held_frame(frames.tap_words(held.taps), case.config, before.symbols)
+    assert result.sweeps == 2
+    assert result.soft_values == before.symbols[:ROWS - case.config.guard]
+    assert result.symbols == before.symbols
+
+    # Refused: a tap with gain, and a frame of one sweep
+    for taps in ([(0, 0, 0, 0), (3, 1, 1, 0)], [(delay, 0, 0, 0) for delay in range(5)]):
+        try:
+            detect_held_frame(frames.tap_words(taps), case.config, before.symbols)
+        except ValueError:
+            continue
+        raise AssertionError("a held frame with taps %s was accepted" % taps)
+
+
+def case_of(case, specs):
+    return gen_cases.Case(case.name, case.config, specs, case.purpose)
 
 
 def test_committed_cases_current():
