@@ -159,11 +159,16 @@ signoff-summary:
 	echo "signoff: passed, $(SIGNOFF_VARIANTS)"
 
 # Judge each variant's database against the release bars, one run at a time for the memory
+# The revisions' patched copies are written again first, so that each run judges this commit's RTL and bench.
 # RELEASE_ARGS=--record also writes each run's figures into runs/signoff.csv (for a variant that has no row yet);
 # SIGNOFF_VARIANTS may name some of the variants.
 .PHONY: release
 release:
 	@mkdir -p $(SIGNOFF_LOGS)/release
+	@for variant in $(filter eco1 eco2,$(SIGNOFF_VARIANTS)); do \
+	    $(MAKE) --no-print-directory eco-copy VARIANT=$$variant > $(SIGNOFF_LOGS)/release/$$variant.copy.log 2>&1 \
+	        || { cat $(SIGNOFF_LOGS)/release/$$variant.copy.log; echo "release: no patched copy for $$variant"; exit 1; }; \
+	done
 	@for variant in $(SIGNOFF_VARIANTS); do \
 	    case $$variant in base) config=$(SIGNOFF_CONFIG_base);; eco1) config=$(SIGNOFF_CONFIG_eco1);; \
 	        eco2) config=$(SIGNOFF_CONFIG_eco2);; esac; \
