@@ -279,13 +279,15 @@ views therefore differ from the base's only on the paths through the changed
 cells. Use the views of the revision that you build, and never mix the
 netlist of one variant with the parasitics of another.
 
-The figures below come from ``make signoff`` at commit 1bdcb30 in a fresh
-clone (``runs/2026-12-24-eco1-rounding-bit.rst``); the views of all three
-variants were built from those databases by ``make views`` and checked by
-``make check-views`` in the same clone (PASS for the three variants). Both revisions' netlists are proved equal to
-their RTL by sign-off's ``equiv`` and meet setup and hold at every corner; they
-are not signed off, since each misses the mutant bar by one mutant that no
-port shows (README, Open).
+The figures below come from ``make signoff`` at commit 024a265 in a fresh
+clone whose ``build/`` was empty (``runs/2026-12-25-release.rst``); its
+databases are equal to the byte to those of 1bdcb30. The views of all three
+variants were built from them by ``make views`` and checked by
+``make check-views`` in the same clone at 149ed11 (PASS for the three
+variants, each built in about two minutes beside the release run). Both
+revisions' netlists are proved equal to their RTL by sign-off's ``equiv`` and
+meet setup and hold at every corner; all three variants are signed off with
+the release bars (``make release`` at 149ed11).
 
 ===================================  ====================  ====================  ====================  ==========================
 Figure                               base                  ``eco1``              ``eco2``              Run

@@ -43,7 +43,7 @@ rebuilt by make.
 Rebuilding
 ~~~~~~~~~~
 
-Link ``build/`` to an empty folder with about 20 GB free, then run::
+Link ``build/`` to an empty folder with about 30 GB free, then run::
 
    make signoff
    make release
@@ -58,37 +58,42 @@ the README, with the machine's ``signoff`` command as the sign-off.
 Status of release 1.0
 ---------------------
 
-Release 1.0 is not made: its revisions are not signed off. The run of record
-is ``make signoff`` at commit 1bdcb30 in a fresh clone, whose ``build/`` was
-empty when the clone was made; its base stages were built there at 58f41a8
-by ``make repair`` and kept at 1bdcb30, since their inputs had not changed
-(the README gives the stage times). ``make release`` followed in the same
-clone: the base passed with the release bars, and ``eco1`` and ``eco2`` each
-passed 29 checks and failed the mutant bar alone. Where each variant stands:
+The run of record is ``make signoff`` at commit 024a265 in a fresh clone
+whose ``build/`` was empty, 2 h 54 min on 12 threads, followed by
+``make release`` in the same clone at commit 149ed11 on the same databases
+(``runs/2026-12-25-release.rst``). Between the two, 8643754 added the
+``held_banks`` case to the revisions' bench, and 149ed11 removed the
+revisions' pending rows and made ``make release`` write the revisions'
+patched copies first; no flow input of the base changed, and the revisions'
+RTL is the same. The release run passed: SIGNOFF PASS with the release bars, nothing pending,
+for the base (30 checks), ``eco1`` (31) and ``eco2`` (31), in 19, 24 and 22
+minutes. Release 1.0 is made.
 
-- The base: SIGNOFF PASS (29 checks; the lock comparison is not applicable in
-  a clone without the locked copy) with setup +0.395 ns, hold +0.051 ns and
-  102.1 mW, every own check passing. Its database is equal to the byte to the
-  one built in the working folder that morning, which passed with 30 checks
-  and the release bars at fe3c788.
-- ``eco1``: routed with no router violation; setup +0.068 ns and hold
-  +0.049 ns at sign-off; 328 cells added and moved; equiv, rtl, gatesim,
-  frozen, routing, DRC, LVS, electrical, IR, goals and every own check pass.
-  It misses the mutant bar by one mutant (25 of 30, the bar 26).
-- ``eco2``: 17 cells added; setup +0.068 ns, hold +0.049 ns, no slew or
-  capacitance miss; the same checks pass, and it misses the mutant bar by
-  the same mutant.
+- The base: SIGNOFF PASS in ``make signoff`` (30 checks, the lock comparison
+  included) with setup +0.395 ns, hold +0.051 ns and 102.1 mW, every own
+  check passing. Its database is equal to the byte to the ones built at
+  58f41a8 and in the working folder.
+- ``eco1``: 322 cells added and 6 moved (sign-off's ``eco_cells`` 331), 753
+  nets rerouted with no router violation; setup +0.068 ns and hold +0.049 ns
+  at sign-off; 27 of 30 general mutants caught with the revision's bench.
+- ``eco2``: 17 cells added, 137 nets rerouted; setup +0.068 ns, hold
+  +0.049 ns, no slew or capacitance miss; 27 of 30 mutants caught.
 
 Open items
 ----------
 
-``signoff/pending`` lists every miss of a sign-off check with its figure, and
-the README's Status section lists the rest with their reasons. The main ones:
+The README's Status section lists each with its reason. The main ones:
 
-- Mutants on the revisions: 25 of 30 against 26. The fifth survivor is in
-  ECO 1's midpoint adder, whose output, the symbol written in a damped sweep,
-  is read by no later sweep at one lane and shown at no port; the bench may
-  not reach inside the design, so no run can catch it.
-- The release run itself: one ``make signoff`` at one commit from an empty
-  ``build/`` followed by ``make release`` has not been made (the base stages
-  of the run of record come from an earlier commit with the same inputs).
+- ``make signoff`` runs the three sign-off runs one at a time, each beside
+  the next ECO round, since two side by side beside a round ran the
+  machine's memory out.
+- The release run's revisions were judged at a later commit than the one
+  that routed them (bench change only, above); at 149ed11 ``make`` would run
+  both ECO rounds again, since the bench patch is an input of their digests.
+- The kit's extra DRC rules and the density rules are not run.
+- The IR drop is read with an ideal feed over every TopMetal1 supply pin.
+- Four mutants survive on the base and three on the revisions
+  (``tb/README.rst``); the bench lowers ``test_mode`` in ``held_banks`` at a
+  cycle count found by trial on the RTL.
+- The cell area exceeds the plan, so the core is 5.34 mm2 rather than about
+  4.0 mm2, and the SRAM input registers stand up to 1.15 mm from the pins.

@@ -43,6 +43,12 @@ Date        RTL         Change                                             Stage
             (1bdcb30)   make signoff in a fresh clone; mutants open
 2026-12-24  eco2 patch  duplicated registers as one leaf; make signoff    eco2              +0.068    0         +0.049     n/a       0    5.34 mm2
             (1bdcb30)   in a fresh clone; mutants open
+2026-12-25  ff431e7     one make signoff from an empty build/, 2 h 54      repaired          +0.395    0         +0.051     0         0    5.34 mm2, 51%
+            (024a265)   min; base SIGNOFF PASS with the lock
+2026-12-25  eco1 patch  ECO 1 round of that run; equal to the byte to      eco1              +0.068    0         +0.049     n/a       0    5.34 mm2
+            (024a265)   1bdcb30's; mutants 27 of 30 from 8643754 on
+2026-12-25  eco2 patch  ECO 2 round of that run; equal to the byte to      eco2              +0.068    0         +0.049     n/a       0    5.34 mm2
+            (024a265)   1bdcb30's; mutants 27 of 30 from 8643754 on
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -69,6 +75,8 @@ The runs that decided something have a record of their own:
   fe3c788 (``2026-12-24-eco1-read-side.rst``)
 * ECO 1's written symbol without the subtractor, ECO 2's duplicated registers,
   and make signoff at 1bdcb30 (``2026-12-24-eco1-rounding-bit.rst``)
+* One make signoff from an empty build folder at 024a265, the revisions' bench
+  case ``held_banks``, and make release at 149ed11 (``2026-12-25-release.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

@@ -10,30 +10,27 @@ residual banks, four symbol banks and the quarter-wave phase table.
 
 ![Routed design](runs/iapetus_dfe_routed.png)
 
-The latest whole run is `make signoff` at commit 1bdcb30 on 2026-12-24/25, in
-a fresh clone whose `build/` was empty when it was made (20:24 UTC): `make repair`
-there at 58f41a8 built the base (timing-driven placement, 12 threads) to a
-database equal to the byte to the one built that morning in the working
-folder, and `make signoff` at 1bdcb30, whose base stages had unchanged inputs
-and were kept, ran the ECO 1 and ECO 2 rounds, the three sign-off runs and
-the own checks (`runs/2026-12-24-eco1-rounding-bit.rst`). The base ended in
-**SIGNOFF PASS** (29 checks; lock not applicable in a clone without the
-locked copy) with setup +0.395 ns, hold +0.051 ns and 102.1 mW. Both
-revisions now meet setup and hold at every corner, pass their electrical,
-routing, DRC, LVS, equivalence and frozen checks and their own checks, and
-stay under 400 changed cells (`eco1` 328 added and moved, `eco2` 17). Neither
-is signed off: each misses the mutant bar by one (25 of 30, the bar 26), the
-fifth survivor sitting in ECO 1's midpoint adder, whose output, the symbol
-written in a damped sweep, no later sweep and no port reads (see Open). The
-revisions' sign-off runs of 1bdcb30 also reported their slack, electrical and
-record items against pending rows that no miss stood under any more; those
-rows are gone and the revisions' rows in `runs/signoff.csv` were recorded
-from the same databases. `make release` then passed the base and failed
-each revision on mutants alone (29 checks passed on each).
+The run of record is `make signoff` at commit 024a265 on 2026-12-25, in a
+fresh clone beside the locked copy whose `build/` was empty (2 h 54 min on
+12 threads, `runs/2026-12-25-release.rst`): it built the base from synthesis
+through the repair stage, ran the ECO 1 and ECO 2 rounds on the routed
+database and the three sign-off runs with the own checks beside each. The
+base, `eco1` and `eco2` databases came out equal to the byte to those of the
+earlier builds at 58f41a8 and 1bdcb30. The base ended in **SIGNOFF PASS**
+(30 checks, the lock comparison included) with setup +0.395 ns, hold
++0.051 ns and 102.1 mW. Both revisions passed 30 checks and were open on
+mutants alone (25 of 30 with that commit's bench, the bar 26). Commit 8643754
+added a revision bench case that shows the symbols a damped sweep writes
+(`held_banks`, `tb/README.rst`), which brought both revisions to 27 of 30,
+and `make release` followed in the same clone at 149ed11 on the same
+databases: the base, `eco1` and `eco2` each ended
+in **SIGNOFF PASS** with the release bars (30, 31 and 31 checks, nothing
+pending), in 64 minutes one after another. Release 1.0 is made from these
+databases; the figures below come from that run.
 
 ## Targets and results
 
-| Target | Specification | Base, timing-driven build (ea86f36; the same database at 9d0323b, fe3c788 and 1bdcb30) | `eco1` and `eco2`, make signoff at 1bdcb30 |
+| Target | Specification | Base, make signoff at 024a265 (the same database as the timing-driven build at ea86f36) | `eco1` and `eco2`, make signoff at 024a265 |
 |---|---|---|---|
 | Core clock, setup, func (extracted, 5% OCV, 260 ps) | 8.696 ns, WNS >= 0 | slow +0.395 ns, typical +1.409 ns, fast +1.917 ns; TNS 0 (one-piece run at 2ba8800: slow +0.088 ns) | slow +0.068 ns (`eco2` +0.068 ns), TNS 0; worst endpoints `dx_word` and `new_symbol` |
 | Setup, shift mode (40 ns), and pclk (20 ns) | WNS >= 0 | slow +24.87 ns, typical +26.80 ns, fast +27.87 ns | met (sign-off `slack`, every item) |
@@ -49,7 +46,7 @@ each revision on mutants alone (29 checks passed on each).
 | Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 0 pins over at every corner in both modes | 0 pins over on both |
 | Power, workload at 115 MHz | | 102.1 mW (typical corner, activity of the workload run) | 102.4 mW (`eco2` 102.4 mW) |
 | Static IR drop per rail | 3% | worst rail 0.076% (0.91 mV), ideal feed over the 40 TopMetal1 pins of each rail | sign-off `ir` passes on both |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench, gatesim, coverage, equiv and rtl pass; mutants 25 of 30 against 26 (one survivor in the damped symbol that no port shows, see Open); control mutants pass |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 98.2% lines, 97.6% branches; 26 of 30 general and 20 of 20 control mutants caught, four survive | bench, gatesim, coverage, equiv and rtl pass; mutants 27 of 30 and 20 of 20 with the revisions' bench of 8643754 (`held_banks`; 25 of 30 with that of 024a265) |
 | ECO size | at most 400 cells added or moved per ECO | none | 328 added and moved (sign-off counts 331); `eco2` 17 |
 | Scan shift, four-state | every chain, no unknown control output | 16 chains, 11,534 of 11,534 flip-flops, 13 of 13 SRAMs with their enables held low; four-state passes on the synthesized and final netlists | 16 chains, 11,570 of 11,570 flip-flops (`eco2` 11,572); four-state passes on the synthesized and final netlists of both |
 
@@ -97,8 +94,9 @@ Closed:
   repair stage's second pass now also mends slew misses, which this build
   showed at two SRAM inputs (`runs/2026-12-24-timing-driven-placement.rst`).
 - Hand-off views (`make views`, `make check-views`), built and checked for
-  the base, `eco1` and `eco2` from the databases of `make signoff` at 1bdcb30
-  (three single-thread jobs beside the release run), with their use in
+  the base, `eco1` and `eco2` from the databases of `make signoff` at 024a265,
+  in the same clone at 149ed11 (three single-thread jobs a variant beside the
+  release run, about two minutes each; check-views PASS), with their use in
   `doc/integration.rst`.
 - ECO 1 and ECO 2 specified, modelled and written as RTL and testbench
   patches in `eco/`, with their benches passing (`make eco-bench`).
@@ -138,30 +136,27 @@ Closed:
   compute them side by side cannot read each other's half-written digest (at
   fe3c788 such a read made a round start the base's synthesis again; it was
   stopped before it wrote anything).
+- `make signoff` at 024a265 from an empty `build/` in one run of 2 h 54 min
+  (every stage, both ECO rounds, the three sign-off runs and the own checks),
+  then `make release` at 149ed11 on its databases: SIGNOFF PASS with the
+  release bars for the base (30 checks), `eco1` (31) and `eco2` (31),
+  nothing pending. Release 1.0 is made.
+- The revisions' bench shows the symbols that a damped sweep writes: a
+  zero-gain frame detected with `test_mode` high through its first sweep
+  streams the banks that the frame before left (`held_banks`). It catches the
+  midpoint-adder mutant that had kept both revisions at 25 of 30, and symbol
+  bank 0's test-hold mutant, so that both reach 27 of 30.
 
 Open:
-- Mutants on both revisions: 25 of 30 caught against 26 (control mutants 20
-  of 20). The fifth survivor (`propagate_0[7]` stuck at 1 in
-  `dfe_midpoint`'s adder) changes only the symbol written in a damped sweep;
-  with one lane a damped sweep is a frame's last, so no later sweep reads that
-  symbol and no port shows it, and the bench may not reach inside the design.
-  The other four are the base's. Both revisions are therefore not signed off
-  (`signoff/pending`).
-- The whole run was not one `make signoff` from an empty `build/` at one
-  commit: the fresh clone's base stages were built at 58f41a8 by
-  `make repair` (synth 94 s, global place 334 s, CTS 555 s, route 2,201 s,
-  final 398 s, repair 2,918 s beside other runs), a `make signoff` at
-  7eb25de was stopped after its base sign-off and ECO 1 round, and
-  `make signoff` at 1bdcb30 kept the base stages, whose inputs had not
-  changed, and ran the rest: eco1 round 1,920 s, eco2 round 1,549 s,
-  sign-off of base, eco1 and eco2 1,438 s, 1,710 s and 1,619 s, one at a
-  time with their own checks beside each (`build/flow/stage_times.txt`).
-- `make release` in the same clone (started at 1bdcb30; 208a52b, which
-  changed only the pending rows, records, documents and the release target's
-  arguments, was pulled before the revisions' runs): the base passed (SIGNOFF
-  PASS with the release bars, 29 checks); `eco1` and `eco2` each passed 29
-  checks and failed only mutants, since a release run takes no pending row.
-  Release 1.0 is therefore not made.
+- `make signoff` runs the three sign-off runs one at a time, each beside the
+  next ECO round, not all side by side: each holds up to 12 GB, and two of
+  them beside an ECO round ran the machine's 48 GB out. The whole run still
+  takes under 3 hours.
+- The release judged the revisions at 149ed11, a later commit than 024a265,
+  which routed them: 8643754 and 149ed11 changed the revisions' bench (one
+  test case), the pending rows, the release target and documents, not the
+  RTL or the flow. At 149ed11 `make` would run both ECO rounds again, since
+  the bench patch is an input of their synthesis digests (`flow/eco.mk`).
 - The SRAM input registers are each macro's own but are not held beside the
   pins: the longest stand up to 1.15 mm away.
 - The kit's extra DRC rules are not run (`[decks] extra_rules = false`, as a
@@ -169,9 +164,13 @@ Open:
   six parts had not finished after 2 h 20 min, and the four that finished
   found nothing. Density rules are not checked, since no metal fill is
   inserted.
-- Four mutants survive; `tb/README.rst` gives, for each one, why no port-level
-  test can catch it. The hold of the SRAM enables in scan mode is checked on
-  the netlist by `make scan-shift`, not by a testbench run.
+- Four mutants survive on the base and three on the revisions; `tb/README.rst`
+  gives, for each one, why no port-level test can catch it. The base bench is
+  frozen, so it has no `held_banks` run, which would catch one of its four.
+  The bench lowers `test_mode` at a cycle count found by trial on the RTL
+  (3,183 to 3,187 cycles pass), not one that the interface gives. The hold
+  of the SRAM enables in scan mode is checked on the netlist by
+  `make scan-shift`, not by a testbench run.
 - The IR drop is read with an ideal feed over every TopMetal1 supply pin;
   `doc/integration.rst` states that feed and the share of the 3% that the
   block leaves to the chip. No run with a chip-level feed pattern was made.
