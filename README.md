@@ -206,8 +206,9 @@ other flows, 744 s (commit e6c9b5d), 942 s (commit 55b8c40), 407 s (commit
 ea86f36, timing-driven placement) and, at low priority beside the release
 runs, 885 s (commit 1622326: the ECO patch prover's self-test is in
 the function part) and, at low priority beside the release runs, 1,184 s
-(commit 208a52b: ECO 1's midpoint proof is in the function part) on this
-machine (15 cores); the last is just within the aim of 20 minutes.
+(commit 208a52b: ECO 1's midpoint proof is in the function part) and, on
+an idle machine, 498 s (commit 2977fea, release 1.0) on this machine (15
+cores); all are within the aim of 20 minutes.
 
 | Target | What it does |
 |---|---|
