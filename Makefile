@@ -92,6 +92,8 @@ SIGNOFF_SYNTH_base = $(FLOW_RESULTS)/1_2_yosys.v
 SIGNOFF_SYNTH_eco1 = $(call ECO_RESULTS,eco1_synth)/1_2_yosys.v
 SIGNOFF_SYNTH_eco2 = $(call ECO_RESULTS,eco2_synth)/1_2_yosys.v
 SIGNOFF_VARIANT ?= base
+# SIGNOFF_ARGS=--record writes each variant's figures into runs/signoff.csv, after a change that moves them
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN_CHECKS = four-state four-state-final scan-shift $(if $(filter base,$(SIGNOFF_VARIANT)),check-floorplan)
 SIGNOFF_OWN_ARGS_four-state = FOUR_STATE_NETLIST=$(SIGNOFF_SYNTH_$(SIGNOFF_VARIANT)) \
     FOUR_STATE_BUILD=build/four_state/$(SIGNOFF_VARIANT)
@@ -133,7 +135,7 @@ signoff-variant:
 	      echo $$? > $(SIGNOFF_VARIANT_LOGS)/$$check.status ) & \
 	done; \
 	echo "signoff: $(SIGNOFF_VARIANT) sign-off run started, log in $(SIGNOFF_VARIANT_LOGS)/signoff.log"; \
-	flock $(SIGNOFF_LOGS)/signoff.lock signoff run $(SIGNOFF_CONFIG_$(SIGNOFF_VARIANT)) \
+	flock $(SIGNOFF_LOGS)/signoff.lock signoff run $(SIGNOFF_CONFIG_$(SIGNOFF_VARIANT)) $(SIGNOFF_ARGS) \
 	    > $(SIGNOFF_VARIANT_LOGS)/signoff.log 2>&1; \
 	echo $$? > $(SIGNOFF_VARIANT_LOGS)/signoff.status; \
 	wait; \

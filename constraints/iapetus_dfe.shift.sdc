@@ -5,6 +5,9 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Hold every clock pin's slew to 0.5 ns, well under the kit's 2.5 ns limit, because a flip-flop's clock-pin
+# energy and its share of the derates grow with slew
+set_max_transition 0.5 -clock_path [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

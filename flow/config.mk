@@ -40,7 +40,12 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 # State machines keep their RTL encoding, and register arrays one name for each entry. The RTL comparison
 # pairs registers by name, and recoded states and widened arrays had given RTL names to other bits.
 export SYNTH_ARGS = -nofsm
-export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_prepare.tcl
+# Clock gates for registers that load under an enable, eight flip-flops or more a gate. In the workload a
+# flip-flop's clock pin takes 38.9 fJ a cycle and a gate 16.2 fJ, and the enables are high 6% of the time
+# (scripts/gating_report.py on release 1.0), so eight flip-flops pay for a gate up to a duty of 0.9. The 117
+# flip-flops in narrower groups would save under 0.4 mW in 55 more gates.
+export CLOCK_GATE_MIN_WIDTH = 8
 
 # Floorplan
 # The trial netlist holds 60,020 cells once the ABC buffers are gone. With 12,919 tie cells and scan flip-flops
@@ -76,8 +81,17 @@ export SPARE_CELL_PERCENT = 1
 export SPARE_AREAS = *lane* *regs*
 
 # Clock tree
+# The leaves are sg13g2_buf_4: eight flip-flop clock pins (22 fF) and a cluster's wire within 60 um meet the
+# 0.5 ns clock slew limit of the constraints, where the kit's default picked sg13g2_buf_16 for every leaf.
+# The tree builder picks the trunk's buffers from the same list for its long wires, one every 200 um, so that
+# the tree stays 12 to 13 buffers deep across the 2.8 mm core.
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+    -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+    -buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

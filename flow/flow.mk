@@ -18,11 +18,14 @@ FLOW_SDC_FILES = $(FLOW_PROJECT)/constraints/iapetus_dfe.func.sdc $(FLOW_PROJECT
 # Inputs of each stage
 # A stage runs again only when the content of its inputs or of an earlier stage's inputs changes, so a fresh
 # checkout with old file times rebuilds nothing that is current.
-FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS)/synth_names.tcl
+FLOW_SYNTH_INPUTS = $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv)) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS)/synth_prepare.tcl \
+    $(FLOW_SCRIPTS)/synth_names.tcl $(FLOW_SCRIPTS)/synth_clock_gates.tcl $(FLOW_SCRIPTS)/clock_gate_select.py
 FLOW_FLOORPLAN_INPUTS = $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl \
     $(FLOW_SCRIPTS)/make_tracks.tcl $(FLOW_SCRIPTS)/fastroute.tcl
-FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/post_detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
-FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/macro_clock_tap.tcl $(FLOW_SCRIPTS)/scan_hold.tcl
+FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/post_detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/spare_cells.tcl \
+    $(FLOW_SCRIPTS)/tie_share.tcl
+FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/macro_clock_tap.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl \
+    $(FLOW_SCRIPTS)/scan_hold.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/global_route_layers.tcl \
     $(FLOW_SCRIPTS)/macro_diodes.tcl $(FLOW_SCRIPTS)/post_global_route.tcl
 FLOW_FINAL_INPUTS =

@@ -750,7 +750,7 @@ class Patch:
 
     def tie(self, high, reference):
         # A tie cell serves up to the fanout limit of loads within 40 um of it: a new one, or one of the
-        # database's own tie cells, which hold one flip-flop's reset pin each
+        # database's own tie cells that still has room
         if not hasattr(self, "database_ties"):
             master = {True: "sg13g2_tiehi", False: "sg13g2_tielo"}
             self.database_ties = []

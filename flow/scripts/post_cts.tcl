@@ -16,12 +16,15 @@ estimate_parasitics -placement
 
 # Setup in the functional mode. scan_en and test_mode are held at 0 here, as after detailed placement: free,
 # their fan-out to every scan multiplexer, clock gate and SRAM enable shows as 12,000 endpoints at the core
-# period, which belong to the shift mode's 40 ns.
+# period, which belong to the shift mode's 40 ns. Rebuffering is left out, as after detailed placement.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 100 -setup_margin 0.05 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering -verbose
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Take the scan chains leaf by leaf
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 
 # Scan inputs first, each with a delay cell of its own
 source $::env(FLOW_DIR)/scripts/scan_hold.tcl

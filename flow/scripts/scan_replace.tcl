@@ -20,3 +20,35 @@ if {[llength $plain]} {
     error "[llength $plain] flip-flops have no scan twin, first [lindex $plain 0]"
 }
 puts "Scan replace: $scan scan flip-flops"
+
+# Connect the test enable of every inferred clock gate to scan_en, so that shift opens it
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set sce [$inst findITerm SCE]
+    set net [$sce getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} {
+        continue
+    }
+    set tie ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+        }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
+        error "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a low tie"
+    }
+    $sce disconnect
+    $sce connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr opened
+}
+puts "Scan replace: $opened inferred clock gates opened by scan_en"
