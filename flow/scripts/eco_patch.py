@@ -464,19 +464,22 @@ class Patch:
     def register_key(self, netlist, values, name):
         pins = netlist.instances[name]
         family = re.sub(r"_\d+$", "", netlist.masters[name].replace("sg13g2_sdf", "sg13g2_df", 1))
-        return (family,) + tuple((pin, values[pins[pin]]) for pin in ("CLK", "D", "RESET_B", "SET_B") if pin in pins)
+        return (family,) + tuple((pin, values[pins[pin]]) for pin in ("CLK", "D", "RESET_B", "SET_B", "GATE") if pin in pins)
 
+    # Clock gates are paired like registers, by their clock and enable: synthesis names the gates that it infers
+    # anew in each run, so a gate of the database seldom has the name of its twin.
     def match_registers(self):
         database, synth = self.database, self.synth
-        registers = [name for name in synth.instances if synth.is_state(name) and not synth.is_block(name)
-                     and not CLOCK_GATE.fullmatch(synth.masters[name])]
-        holder = {name: name if name in database.instances else None for name in registers}
+        registers = [name for name in synth.instances if synth.is_state(name) and not synth.is_block(name)]
+        database_keys = {name: self.register_key(database, self.database_values, name)
+                         for name in database.instances
+                         if SCAN_FLOP.fullmatch(database.masters[name]) or CLOCK_GATE.fullmatch(database.masters[name])}
+        holder = {name: name if name in database_keys else None for name in registers}
         paired = set()
         self.synth_values.aliases = {name: self.duplicate_of[name] for name in registers if name in self.duplicate_of}
+        self.synth_values.aliases.update({name: f"{name}#new" for name in registers if holder[name] is None})
         self.synth_values.values = {}
         self.synth_values.supports = {}
-        database_keys = {name: self.register_key(database, self.database_values, name)
-                         for name in database.instances if SCAN_FLOP.fullmatch(database.masters[name])}
         for _ in range(50):
             changed_names = {name for name, held in holder.items() if held == name and name not in paired
                              and self.register_key(synth, self.synth_values, name) != database_keys[name]}
@@ -527,6 +530,9 @@ class Patch:
                 continue
             for pin, net in sorted(pins.items()):
                 if synth.direction(name, pin) != "input":
+                    continue
+                # Synthesis ties a gate's test enable low, and the flow connects it to scan_en
+                if pin == "SCE" and CLOCK_GATE.fullmatch(synth.masters[name]):
                     continue
                 if pin not in database.instances[held]:
                     fail(f"{name}/{pin} is connected in synthesis but not in the database")
@@ -1696,8 +1702,8 @@ def main():
             fail(f"the clock of {owner} has no driver")
         if clock[0] == "port":
             root = f"port:{clock[1]}"
-        elif CLOCK_GATE.fullmatch(synth.masters[clock[0]]) and clock[0] in database.instances:
-            root = f"gate:{clock[0]}"
+        elif CLOCK_GATE.fullmatch(synth.masters[clock[0]]) and patch.twin_of(clock[0]) in database.instances:
+            root = f"gate:{patch.twin_of(clock[0])}"
         else:
             fail(f"the clock of {owner} comes from {clock}, neither a port nor an existing clock gate")
         reference = flop["reference"]
