@@ -94,6 +94,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
     -buf_list "$(CTS_BUF_LIST)" -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+# The SRAM clock tap's target lead on the registers' mean arrival (flow/scripts/macro_clock_tap.tcl). Release
+# 1.0's tree took 0.7 ns to a lead of 0.912 ns at the slow corner and 0.379 ns at the fast one (own clock tree
+# report on its sign-off parasitics). The new tree, one level deeper with its gated branches, took 0.7 ns to
+# 0.784 and 0.335 ns, so the target rises by the 0.13 ns missing at the slow corner.
+export MACRO_CLOCK_LEAD = 0.83
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -16,10 +16,15 @@ estimate_parasitics -placement
 
 # Setup in the functional mode. scan_en and test_mode are held at 0 here, as after detailed placement: free,
 # their fan-out to every scan multiplexer, clock gate and SRAM enable shows as 12,000 endpoints at the core
-# period, which belong to the shift mode's 40 ns. Rebuffering is left out, as after detailed placement.
+# period, which belong to the shift mode's 40 ns.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -verbose
+source $::env(FLOW_DIR)/scripts/rebuffer_chains.tcl
 repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering -verbose
+
+# Useful skew where a capture leaf runs ahead of the launch leaf
+source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
@@ -32,6 +37,17 @@ source $::env(FLOW_DIR)/scripts/scan_hold.tcl
 # Hold in both modes, with the test inputs free, so that shift paths are repaired too
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Setup again in the functional mode: the delay cells of hold repair and the scan order move some paths
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_wns
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering -verbose
+source $::env(FLOW_DIR)/scripts/useful_skew.tcl
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -39,3 +55,10 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+utl::info FLW 933 "Functional mode after the tree:"
+report_wns
+report_tns
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
