@@ -513,7 +513,11 @@ class Patch:
         for name, held in sorted(holder.items()):
             if held is not None and held != name:
                 progress(f"{name} is held by {held} in the database")
-                if held in synth.instances:
+                # A clock gate keeps its name, since the clock tree is frozen. Synthesis numbers the gates that
+                # it infers among its other cells, so a database gate's name often belongs to another synthesized
+                # cell, which the patch never creates under that name.
+                if held in synth.instances and not (CLOCK_GATE.fullmatch(database.masters[held])
+                                                    and not synth.is_state(held)):
                     self.renames[held] = name
 
     def twin_of(self, name):
@@ -1063,6 +1067,10 @@ class Layout:
         found = []
         for net, (owner, _) in self.database.driver.items():
             if owner == "port":
+                continue
+            # A leaf behind a delay cell is a useful-skew leaf (flow/scripts/useful_skew.tcl), late on purpose for
+            # the flip-flops that it holds, so it takes no new one.
+            if self.database.masters[owner].startswith("sg13g2_dlygate"):
                 continue
             if any(load != "port" and pin == "CLK" and SCAN_FLOP.fullmatch(self.database.masters[load])
                    for load, pin in self.database.loads.get(net, [])) and self.clock_root(net) == root:
