@@ -215,6 +215,12 @@ dict for {root tree} $trees {
                 || [dict exists $tree gates $inst_name]} {
                 continue
             }
+
+            # Count the antenna diodes that the router put on tree nets
+            if {[string match sg13g2_antenna* [get_property [$pin instance] ref_name]]} {
+                dict set trees $root diodes $inst_name 1
+                continue
+            }
             set unused [unused_below $pin]
             if {[llength $unused] == 0} {
                 stop "clock tree of $root reaches [get_full_name $pin] ([get_property [$pin instance] ref_name]), which is no tree cell, unused buffer or clock pin"
@@ -224,9 +230,12 @@ dict for {root tree} $trees {
             }
         }
     }
-    puts [format "clock-tree-report: traced port %s, %d buffers and inverters, %d clock gates, %d unused, %d nets" \
+    if {![dict exists $trees $root diodes]} {
+        dict set trees $root diodes {}
+    }
+    puts [format "clock-tree-report: traced port %s, %d buffers and inverters, %d clock gates, %d unused, %d antenna diodes, %d nets" \
         $root [dict size [dict get $trees $root cells]] [dict size [dict get $trees $root gates]] \
-        [dict size [dict get $trees $root unused]] [dict size [dict get $trees $root drivers]]]
+        [dict size [dict get $trees $root unused]] [dict size [dict get $trees $root diodes]] [dict size [dict get $trees $root drivers]]]
 }
 
 # Check the parasitics of every tree net

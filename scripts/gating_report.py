@@ -17,7 +17,7 @@ MUX_CELL = re.compile(r"sg13g2_mux2_\d+$")
 CONE_DEPTH = 4
 CONE_LEAVES = 12
 
-WIDTH_BUCKETS = [(1, 1), (2, 3), (4, 7), (8, 15), (16, 31), (32, 63), (64, 127), (128, None)]
+WIDTH_BUCKETS = [(0, 0), (1, 1), (2, 3), (4, 7), (8, 15), (16, 31), (32, 63), (64, 127), (128, None)]
 DUTY_BUCKETS = [0.0, 0.05, 0.1, 0.25, 0.5, 0.75, 1.0]
 BREAK_EVEN_DUTIES = [0.1, 0.25, 0.5, 0.75, 0.9]
 MINIMUM_WIDTHS = [1, 2, 4, 8, 16]
@@ -914,6 +914,9 @@ def main():
         domain = clock_root(design, clock) if clock is not None else None
         if domain not in frequency:
             raise ReportError(f"clock gate {name} is not on a flip-flop clock")
+        # A gate that clocks only other gates (a register array's word gates behind its block gate) has width 0
+        if not members and not others:
+            raise ReportError(f"clock gate {name} clocks nothing")
         gated.update(members)
         gate_records.append({
             "name": name, "width": len(members), "duty": duty, "toggles": toggles, "domain": domain,
