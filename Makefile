@@ -160,15 +160,15 @@ signoff-summary:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: passed, $(SIGNOFF_VARIANTS)"
 
-# Judge each variant's database against the release bars, the three runs side by side
-# make signoff has ended by then, so the three runs (up to 12 GB each) have the machine's 48 GB to themselves.
+# Judge each variant's database against the release bars, one run at a time for the memory
+# Three runs side by side ran the machine's 47 GB out at a48a36a (eco2's run was killed), as each timing step
+# holds about 2.5 GB a mode and corner beside the run's own 6 to 7 GB.
 # The revisions' patched copies are written again first, so that each run judges this commit's RTL and bench.
-# RELEASE_ARGS=--record also writes each run's figures into runs/signoff.csv (for a variant that has no row yet;
-# name one variant at a time then, since the three runs write one file);
+# RELEASE_ARGS=--record also writes each run's figures into runs/signoff.csv (for a variant that has no row yet);
 # SIGNOFF_VARIANTS may name some of the variants.
 .PHONY: release
 release:
-	@mkdir -p $(SIGNOFF_LOGS)/release && rm -f $(SIGNOFF_LOGS)/release/*.status
+	@mkdir -p $(SIGNOFF_LOGS)/release && rm -f $(SIGNOFF_VARIANTS:%=$(SIGNOFF_LOGS)/release/%.status)
 	@for variant in $(filter eco1 eco2,$(SIGNOFF_VARIANTS)); do \
 	    $(MAKE) --no-print-directory eco-copy VARIANT=$$variant > $(SIGNOFF_LOGS)/release/$$variant.copy.log 2>&1 \
 	        || { cat $(SIGNOFF_LOGS)/release/$$variant.copy.log; echo "release: no patched copy for $$variant"; exit 1; }; \
@@ -177,11 +177,10 @@ release:
 	    case $$variant in base) config=$(SIGNOFF_CONFIG_base);; eco1) config=$(SIGNOFF_CONFIG_eco1);; \
 	        eco2) config=$(SIGNOFF_CONFIG_eco2);; esac; \
 	    echo "release: $$variant started, log in $(SIGNOFF_LOGS)/release/$$variant.log"; \
-	    ( signoff run $$config --release $(RELEASE_ARGS) --out build/signoff/release_$$variant \
-	          > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOGS)/release/$$variant.status ) & \
+	    signoff run $$config --release $(RELEASE_ARGS) --out build/signoff/release_$$variant \
+	        > $(SIGNOFF_LOGS)/release/$$variant.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/release/$$variant.status; \
 	done; \
-	wait; \
 	failed=; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	    echo "release: $$variant: $$(tail -1 $(SIGNOFF_LOGS)/release/$$variant.log)"; \
