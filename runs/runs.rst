@@ -27,21 +27,21 @@ Date        RTL         Change                                             Stage
 2026-12-23  ff431e7     third repair round, capacitance edits; whole run   repaired          +0.114    0         +0.050     n/a       0    5.34 mm2, 51%
 2026-12-23  ff431e7     rebuild: corner keep-outs, SRAM registers, one     repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
             (e6c9b5d)   repair stage; whole run with --record
-2026-12-24  ff431e7     one-piece make signoff from a fresh clone,        repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
+2026-12-24  ff431e7     one-piece make signoff from a fresh clone,         repaired          +0.088    0         +0.042     0         0    5.34 mm2, 52%
             (2ba8800)   12 threads, 2 h 11 min; SIGNOFF PASS
-2026-12-24  ff431e7     timing-driven placement; slew misses mended by    repaired          +0.395    0         +0.051     0         0    5.34 mm2, 51%
+2026-12-24  ff431e7     timing-driven placement; slew misses mended by     repaired          +0.395    0         +0.051     0         0    5.34 mm2, 51%
             (ea86f36)   the repair stage; all checks but record pass
-2026-12-24  eco1 patch  ECO 1 round in make signoff; equiv, gatesim,      eco1              -1.724    -390.0    +0.049     n/a       0    5.34 mm2
+2026-12-24  eco1 patch  ECO 1 round in make signoff; equiv, gatesim,       eco1              -1.724    -390.0    +0.049     n/a       0    5.34 mm2
             (ea86f36)   frozen and setup fail (own extraction)
 2026-12-24  eco1 patch  rounding bit from delta's sign, ripple adder;      eco1              -0.750    -1.725    +0.047     n/a       0    5.34 mm2
             (7eb25de^)  ECO 1 round in the working folder
-2026-12-24  eco1 patch  prefix adder, placement by data path; ECO 1       eco1              -0.204    -0.399    +0.049     n/a       0    5.34 mm2
+2026-12-24  eco1 patch  prefix adder, placement by data path; ECO 1        eco1              -0.204    -0.399    +0.049     n/a       0    5.34 mm2
             (7eb25de^)  round in the working folder
-2026-12-24  eco1 patch  halving and select apart; make signoff in a      eco1              -0.213    -0.398    +0.049     n/a       0    5.34 mm2
+2026-12-24  eco1 patch  halving and select apart; make signoff in a        eco1              -0.213    -0.398    +0.049     n/a       0    5.34 mm2
             (7eb25de)   fresh clone, stopped after its ECO 1 round
-2026-12-24  eco1 patch  ANDs of the halving as trees, sizing repeated;    eco1              +0.068    0         +0.049     n/a       0    5.34 mm2
+2026-12-24  eco1 patch  ANDs of the halving as trees, sizing repeated;     eco1              +0.068    0         +0.049     n/a       0    5.34 mm2
             (1bdcb30)   make signoff in a fresh clone; mutants open
-2026-12-24  eco2 patch  duplicated registers as one leaf; make signoff    eco2              +0.068    0         +0.049     n/a       0    5.34 mm2
+2026-12-24  eco2 patch  duplicated registers as one leaf; make signoff     eco2              +0.068    0         +0.049     n/a       0    5.34 mm2
             (1bdcb30)   in a fresh clone; mutants open
 2026-12-25  ff431e7     one make signoff from an empty build/, 2 h 54      repaired          +0.395    0         +0.051     0         0    5.34 mm2, 51%
             (024a265)   min; base SIGNOFF PASS with the lock
@@ -49,6 +49,20 @@ Date        RTL         Change                                             Stage
             (024a265)   1bdcb30's; mutants 27 of 30 from 8643754 on
 2026-12-25  eco2 patch  ECO 2 round of that run; equal to the byte to      eco2              +0.068    0         +0.049     n/a       0    5.34 mm2
             (024a265)   1bdcb30's; mutants 27 of 30 from 8643754 on
+2026-12-25  ff431e7     trial 2: buf_4 leaves, inferred gates, shared      tree              -0.295    n/a       not read   n/a       n/a  5.34 mm2
+            (2ce1f7e)   ties, scan order by leaf; working folder
+2026-12-25  ff431e7     first run of make signoff with the new tree in a   repaired          -0.217    -0.752    +0.049     0         0    5.34 mm2, 49%
+            (0fe31e0)   fresh clone; power 74.4 mW; revisions not ended
+2026-12-25  eco1 patch  ECO 1 round of that run; frozen fails on 97 gate   eco1              -0.958    n/a       +0.050     n/a       0    5.34 mm2
+            (0fe31e0)   renames
+2026-12-25  ff431e7     trial 3: rebuffer chains removed, useful skew,     tree              +0.064    0         +0.030     n/a       n/a  5.34 mm2
+            (01f7cac)   setup after hold repair, tap lead 0.83 ns
+2026-12-25  ff431e7     run of record of release 1.1 from an empty         repaired          +0.101    0         +0.032     0         0    5.34 mm2, 49%
+            (a48a36a)   build/, 4 h 19 min; 74.5 mW; electrical fails
+2026-12-25  eco1 patch  ECO 1 round of that run; setup and electrical      eco1              -0.356    -0.424    +0.032     n/a       0    5.34 mm2, 49%
+            (a48a36a)   fail; 74.8 mW
+2026-12-25  eco2 patch  ECO 2 round of that run; eco1's misses carried;    eco2              -0.356    -0.424    +0.032     n/a       0    5.34 mm2, 49%
+            (a48a36a)   74.8 mW
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -77,6 +91,11 @@ The runs that decided something have a record of their own:
   and make signoff at 1bdcb30 (``2026-12-24-eco1-rounding-bit.rst``)
 * One make signoff from an empty build folder at 024a265, the revisions' bench
   case ``held_banks``, and make release at 149ed11 (``2026-12-25-release.rst``)
+* Build history up to release 1.0: what each step closed, the lane count and
+  the CI run times (``history.rst``)
+* Power recovery: the clock tree, clock gating, tie cells and scan order, three
+  trials at the clock tree stage, the first run at 0fe31e0 and release 1.1's
+  run of record at a48a36a (``2026-12-25-power-recovery.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
