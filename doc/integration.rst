@@ -88,8 +88,9 @@ and ``pclk`` carry the block's clock insertion delay as minimum and maximum
 clock tree paths. ``VDD`` and ``VSS`` are pg pins.
 
 The clock arrival inside the block is large, so balance your clock tree
-against it. The figures below are from ``make views VIEWS_VARIANTS=repair``
-on the base's database of the timing-driven build (commit ea86f36). The
+against it. The figures below are release 1.0's, from ``make views
+VIEWS_VARIANTS=repair`` on the base's database of the timing-driven build
+(commit ea86f36). The
 earliest and latest sinks are the minimum and maximum clock tree paths of
 each corner's timing model, and the registers' mean is the point that the
 port budgets count from. The revisions keep the base's clock tree.
@@ -103,6 +104,16 @@ registers' mean        2.669 ns        1.706 ns        1.176 ns
 =====================  ==============  ==============  ==============
 
 ``pclk`` arrives at its registers after 0.25 to 0.26 ns at the slow corner.
+
+Release 1.1's tree is deeper and places the SRAM clock pins on their tap
+earlier. ``make views VIEWS_VARIANTS=repair`` on the base of its run of
+record (a48a36a) gives the registers' mean ``clk`` arrival as 2.990 ns slow,
+1.906 ns typical and 1.308 ns fast, and ``pclk``'s as 0.390, 0.254 and
+0.177 ns. The own clock tree report on the same database puts the ``clk``
+registers between 2.464 and 3.748 ns at the slow corner (1.065 and 1.642 ns
+fast; the latest are eight flip-flops delayed for useful skew) and the SRAM
+clock pins between 1.942 and 2.236 ns (0.873 and 0.988 ns fast). That
+release is not signed off; use the figures of the views that you integrate.
 
 Netlist, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,12 +143,15 @@ uses the Metal1 rails, Metal5 stripes and the TopMetal1 stripes, and the SRAMs
 are fed from Metal5 or from the TopMetal1 stripes that cross them.
 
 Static IR drop is limited to 3% of the supply on each rail, and the drops of
-the block and the chip add. The whole sign-off run on the rebuilt base
-(``runs/2026-12-23-rebuild.rst``) read a drop inside the block of 0.083% on
-``VSS`` (0.99 mV) and 0.076% on ``VDD`` (0.91 mV). That figure assumes an ideal
-feed: every TopMetal1 supply pin of the block held at the supply voltage. Your
-grid therefore has 2.91% of the supply on ``VSS`` and 2.92% on ``VDD`` for its
-own drop, measured up to the block's TopMetal1 pins. Feeding only some of the
+the block and the chip add. Release 1.1's run of record at a48a36a
+(``runs/2026-12-25-power-recovery.rst``) read a drop inside the block of
+0.068% on ``VSS`` (0.82 mV) and 0.077% on ``VDD`` (0.92 mV) on the base, and
+the same on ``eco1`` and ``eco2`` (``VDD`` 0.921 mV), at 74.5 to 74.8 mW.
+Release 1.0's run of record (``make signoff`` at 024a265) read 0.076% on the
+worst rail at 102.1 mW. These figures assume an ideal feed: every TopMetal1
+supply pin of the block held at the supply voltage. Your grid therefore has
+2.93% of the supply on ``VSS`` and 2.92% on ``VDD`` for its own drop,
+measured up to the block's TopMetal1 pins. Feeding only some of the
 stripes raises the block's own drop above these figures, so check the drop of
 the chip and the block together when your feed is not every stripe.
 

@@ -1,6 +1,89 @@
 Iapetus-DFE release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 lowers the power of ``iapetus_dfe`` at the workload. The sign-off
+limits now hold a power goal of at most 85 mW at the typical corner and
+115 MHz, with the activity of the testbench's workload run, where release 1.0
+read 102.1 mW. The RTL, the revisions' patches, the ports and the register map
+are those of release 1.0. The changes are in synthesis, placement, the clock
+tree step and the constraints, and ``make signoff`` runs the ECO 1 and ECO 2
+rounds again on the new base.
+
+What changed
+~~~~~~~~~~~~
+
+- The clock tree is sized for its loads. Its leaves are ``sg13g2_buf_4``, each
+  driving a cluster of up to 8 flip-flops within 60 um, where release 1.0 took
+  ``sg13g2_buf_16`` for every leaf. The tree builder picks the trunk's
+  buffers from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, one
+  every 200 um; in the first full run nearly all trunk buffers, and the delay
+  buffers with which it balances the gated branches, were ``sg13g2_buf_16``.
+- Synthesis infers a clock gate (``sg13g2_slgcp_1``) for every register of at
+  least 8 flip-flops that loads under an enable. The test enable of each
+  inferred gate is connected to ``scan_en``, so shift opens every gate as it
+  opens the gates of the RTL.
+- Tied pins share their tie cells. Pins of one kind within a 20 um tile take
+  the tie cell nearest their centre, up to 8 pins a cell (the fanout limit).
+  Ties that drive a port are kept as they were. Release 1.0 gave every tied
+  pin a tie cell of its own.
+- The scan chains are reordered by clock leaf after the clock tree is built.
+  Each chain keeps its flip-flops and takes them leaf by leaf, which removes
+  the hold delay cells that links across leaves needed on their scan inputs.
+  The scan hold step still runs after the reorder for any link that is left
+  short of the hold margin.
+- After the tree, setup repair removes the chains of rebuffer cells that it
+  strings on a path, and a useful-skew step moves each capture flip-flop still
+  short of setup behind a delay cell of its own where the paths that it
+  launches have room. Setup repair and useful skew run again after hold
+  repair. The SRAM clock tap's target lead rose from 0.7 to 0.83 ns, so that
+  the SRAMs keep release 1.0's lead on the registers.
+- The constraints of both modes limit the slew at every clock pin to 0.5 ns
+  (``set_max_transition -clock_path``), because a flip-flop's clock pin energy
+  and its share of the derates grow with slew.
+- ``make signoff SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv`` after a
+  change that moves the figures. Sign-off's record check holds every later run
+  within 2% of that file.
+
+The clock tree is new, so the block's clock arrival and its timing models
+differ from those of release 1.0. Use the views of the release that you
+integrate.
+
+Status of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is not signed off. Its run of record, ``make signoff`` then
+``make release`` in one fresh clone of a48a36a with an empty ``build/``
+(``runs/2026-12-25-power-recovery.rst``), met the power goal on every
+variant, and ended in SIGNOFF FAIL on each: the base on one SRAM output over
+its capacitance limit, ``eco1`` and ``eco2`` on that pin, one SRAM input over
+its slew limit and a setup miss into ``dx_word``. The items are listed in
+``signoff/pending``. Release 1.0 stays the signed-off release, and its views
+are the ones to integrate.
+
+=============================  ====================  ====================  ====================  ====================
+Figure                         1.0 base              1.1 base              1.1 ``eco1``          1.1 ``eco2``
+=============================  ====================  ====================  ====================  ====================
+power at the workload          102.1 mW              74.5 mW               74.8 mW               74.8 mW
+setup WNS, func, slow          +0.395 ns             +0.101 ns             -0.356 ns             -0.356 ns
+hold WNS, fast                 +0.051 ns             +0.032 ns             +0.032 ns             +0.032 ns
+pins over a limit              0                     1                     2                     2
+cell area                      1.552 mm2             1.424 mm2             1.432 mm2             1.432 mm2
+worst clock pin slew           75.6 ps               66.8 ps               66.7 ps               66.7 ps
+clock gates                    68                    165                   165                   165
+tie cells (final netlist)      13,273                5,705                 5,706                 5,706
+delay cells (final netlist)    2,812                 1,936                 1,941                 1,941
+sign-off verdict               SIGNOFF PASS          SIGNOFF FAIL          SIGNOFF FAIL          SIGNOFF FAIL
+release bars                   SIGNOFF PASS, 30      SIGNOFF FAIL, 29      SIGNOFF FAIL, 29      SIGNOFF FAIL, 29
+                               checks
+=============================  ====================  ====================  ====================  ====================
+
+The 1.0 figures come from ``make signoff`` at 024a265 and ``make release`` at
+149ed11 (``runs/2026-12-25-release.rst``), the 1.1 figures from the run of
+record at a48a36a.
+
 Release 1.0
 -----------
 
@@ -79,10 +162,11 @@ minutes. Release 1.0 is made.
 - ``eco2``: 17 cells added, 137 nets rerouted; setup +0.068 ns, hold
   +0.049 ns, no slew or capacitance miss; 27 of 30 mutants caught.
 
-Open items
-----------
+Open items of release 1.0
+-------------------------
 
-The README's Status section lists each with its reason. The main ones:
+The README's Open list gives those that still hold, each with its reason.
+The main ones:
 
 - ``make signoff`` runs the three sign-off runs one at a time, each beside
   the next ECO round, since two side by side beside a round ran the
