@@ -487,18 +487,172 @@ eco_route $block $nets_before 1
 # Repair on the round's own extraction
 # Before routing the resizer sees a new net only as a wire load, and the first routed ECO 1 read 1.3 ns worse
 # than that estimate. The routed result is therefore extracted and scaled as sign-off takes each corner. Where
-# it misses setup or hold, the cells are sized again on these parasitics, hold is repaired on the patch, and
-# the nets that this changes are routed again. Setup takes sizing and pin swaps only: a buffering move builds
-# its tree from the global routes, which stopped the resizer (RSZ-0074) on a net that the patch had loaded.
-# Its margin of 0.15 ns covers the routing of the resized cells' nets again: an ECO 1 round that sized to
+# it misses setup, hold, or a slew or capacitance limit on a net that the round changed, the cells are sized
+# again on these parasitics, hold and the limits are repaired on the patch, and the nets that this changes are
+# routed again. Setup takes sizing only: a buffering move builds its tree from the global routes, which stopped
+# the resizer (RSZ-0074) on a net that the patch had loaded; and a pin swap moves a load to a pin that the read
+# extraction does not reach, so that its wire reads as none. In the round of a48a36a, seven swaps read -0.244
+# to +0.152 ns, and the same path read -0.356 ns at sign-off once routed again.
+# The margin of 0.15 ns covers the routing of the resized cells' nets again: an ECO 1 round that sized to
 # +0.023 ns with a margin of 0.02 ns read -0.204 ns once those nets were routed and extracted.
+# Where sizing leaves a capture flip-flop short, the clock of that flip-flop is delayed by a cell of its own
+# (eco_useful_skew): in the round of a48a36a the capture leaf of dx_word[8] arrived 0.40 ns before its launch
+# leaf, while the paths that dx_word[8] launches had 7.5 ns to spare.
 #
 # The extraction runs in a session of its own on a copy of the routed database: extract_parasitics orders
 # every net's wire again and drops the router's minimum-area patches, so that a database written after it
 # broke the minimum-area rule on most nets (the eco2 round of 9d0323b: 19,334 violations on its GDS).
-# Sizing after routing is repeated once where its own reroute leaves a miss: the nets of resized cells are
-# routed again, which moved an ECO 1 round from +0.010 ns sized to -0.213 ns.
-foreach pass {2 3} {
+# Repair after routing is repeated where its own reroute leaves a miss, and the last pass only measures, so
+# that the round reports what it leaves on its own extraction.
+
+# Pins over their slew or capacitance limit on the nets that the round changed
+proc eco_limit_misses {block nets_before} {
+    set misses {}
+    foreach check {max_slew max_capacitance} {
+        set report_file [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_$check.rpt]
+        report_check_types -$check -violators > $report_file
+        set report [open $report_file]
+        foreach line [split [read $report] "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+            if {$net eq ""} {
+                utl::error FLW 990 "No net found for the pin $pin over its [string map {max_ {}} $check] limit."
+            }
+            set name [get_full_name $net]
+            set db_net [$block findNet $name]
+            if {$db_net eq "NULL"} {
+                set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$db_net eq "NULL"} {
+                utl::error FLW 991 "No net $name in the database."
+            }
+            set db_name [$db_net getName]
+            set pins {}
+            foreach iterm [$db_net getITerms] {
+                set inst [$iterm getInst]
+                lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient]]
+            }
+            if {[dict exists $nets_before $db_name] && [dict get $nets_before $db_name] eq [lsort $pins]} {
+                eco_progress "$pin over its [string map {max_ {}} $check] limit on a net that the round left alone"
+                continue
+            }
+            eco_progress "$pin over its [string map {max_ {}} $check] limit"
+            lappend misses $pin
+        }
+        close $report
+    }
+    return $misses
+}
+
+# Delay the clock of each capture flip-flop that still misses setup, where the paths it launches have room
+# One delay cell takes the short flip-flops of one clock net (insert_buffer -load_pins), and the cell of the list
+# that gives the best of their setup slack and their launched paths' slack less 0.05 ns is kept, as long as hold
+# into them stays at 0.05 ns or more and their clock slew within 0.45 ns; a cell that gains nothing is taken out.
+# The new clock net has no extraction, only its pins, until the next pass extracts it.
+proc eco_useful_skew {block} {
+    set cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        if {![string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $inst] name]]
+                || [get_property $pin lib_pin_name] ni {D SCD}} {
+            continue
+        }
+        set clock_net [get_nets -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]]
+        dict lappend groups [get_full_name $clock_net] $inst
+    }
+    set added 0
+    dict for {net insts} $groups {
+        set insts [lsort -unique $insts]
+        set before [eco_skew_score $insts]
+        set clock_pins {}
+        foreach inst $insts {
+            lappend clock_pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+        }
+        set name $::env(ECO_NAME)_useful_skew_$::eco_useful_skew_count
+        incr ::eco_useful_skew_count
+        insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets $net] -load_pins $clock_pins \
+            -buffer_name $name -net_name ${name}_net
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $clock_pins 0]] \
+                                -filter "direction == output"] 0]
+        set buffer [get_full_name [get_cells -of_objects $driver]]
+        set best_cell ""
+        set best_score [lindex $before 0]
+        foreach cell $cells {
+            replace_cell [get_cells $buffer] [lindex [get_lib_cells $cell] 0]
+            lassign [eco_skew_score $insts] score hold slew
+            if {$hold >= 0.05 && $slew <= 0.45 && $score > $best_score + 0.005} {
+                set best_cell $cell
+                set best_score $score
+            }
+        }
+        if {$best_cell eq ""} {
+            set db_inst [$block findInst $buffer]
+            set db_out [[$db_inst findITerm X] getNet]
+            set db_in [[$db_inst findITerm A] getNet]
+            foreach iterm [$db_out getITerms] {
+                if {[$iterm getInst] ne $db_inst} {
+                    $iterm disconnect
+                    $iterm connect $db_in
+                }
+            }
+            odb::dbInst_destroy $db_inst
+            odb::dbNet_destroy $db_out
+            eco_progress "useful skew: $net: [llength $insts] flip-flops, no cell gains\
+                ([format %.3f [lindex $before 0]] ns), left"
+        } else {
+            replace_cell [get_cells $buffer] [lindex [get_lib_cells $best_cell] 0]
+            incr added
+            eco_progress "useful skew: $net: [llength $insts] flip-flops behind $buffer ($best_cell),\
+                [format %.3f [lindex $before 0]] to [format %.3f $best_score] ns"
+        }
+    }
+    return $added
+}
+
+# Score of a group of flip-flops: the worst of their setup slack at D and SCD and of their launched paths'
+# slack less 0.05 ns, with their worst hold slack at D and SCD and their worst clock slew
+proc eco_skew_score {insts} {
+    set score 1e9
+    set hold 1e9
+    set slew 0.0
+    foreach inst $insts {
+        foreach pin [get_pins -of_objects $inst] {
+            set name [get_property $pin lib_pin_name]
+            if {$name in {D SCD}} {
+                set setup_slack [get_property $pin slack_max]
+                set hold_slack [get_property $pin slack_min]
+                if {$setup_slack ne "" && $setup_slack ne "INF"} {
+                    set score [expr {min($score, $setup_slack)}]
+                }
+                if {$hold_slack ne "" && $hold_slack ne "INF"} {
+                    set hold [expr {min($hold, $hold_slack)}]
+                }
+            } elseif {$name eq "Q"} {
+                set launch_slack [get_property $pin slack_max]
+                if {$launch_slack ne "" && $launch_slack ne "INF"} {
+                    set score [expr {min($score, $launch_slack - 0.05)}]
+                }
+            } elseif {$name eq "CLK"} {
+                set clock_slew [get_property $pin slew_max]
+                if {$clock_slew ne ""} {
+                    set slew [expr {max($slew, $clock_slew)}]
+                }
+            }
+        }
+    }
+    return [list $score $hold $slew]
+}
+set ::eco_useful_skew_count 0
+
+foreach pass {2 3 4} {
     set suffix [expr {$pass == 2 ? "" : $pass - 1}]
     set routed_db $::env(OBJECTS_DIR)/${eco}_routed.odb
     set routed_spef $::env(OBJECTS_DIR)/${eco}_routed.spef
@@ -516,8 +670,10 @@ foreach pass {2 3} {
         read_spef -corner $corner $scaled
     }
     lassign [eco_slack routed$suffix] setup hold
+    set limit_misses [eco_limit_misses $block $nets_before]
+    eco_figure limit_misses_routed${suffix} [llength $limit_misses]
     set repair_setup [expr {$setup < 0 && $start_setup >= 0}]
-    if {!$repair_setup && $hold >= 0} {
+    if {(!$repair_setup && $hold >= 0 && [llength $limit_misses] == 0) || $pass == 4} {
         break
     }
     set cells_routed [dict create]
@@ -526,24 +682,32 @@ foreach pass {2 3} {
     }
     set nets_routed [eco_net_signatures $block]
     global_route -start_incremental
+    set fenced_nets {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $nets_before $name]
+                && [dict exists $nets_routed $name] && [dict get $nets_before $name] eq [dict get $nets_routed $name]} {
+            lappend fenced_nets $net
+        }
+    }
+    if {[llength $limit_misses] > 0} {
+        eco_fence $fenced_nets 1
+        eco_repair "slew and capacitance repair on the extraction" {repair_design -slew_margin 20 -cap_margin 20 -verbose}
+        eco_fence $fenced_nets 0
+    }
     if {$repair_setup} {
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
         eco_repair "setup repair on the extraction" \
-            {repair_timing -setup -setup_margin 0.15 -max_passes 10 -sequence sizeup,swap -verbose}
+            {repair_timing -setup -setup_margin 0.15 -max_passes 10 -sequence sizeup -verbose}
+        if {[sta::worst_slack -max -corner slow] < 0} {
+            eco_figure useful_skew_cells_$pass [eco_useful_skew $block]
+        }
         unset_case_analysis [get_ports scan_en]
         unset_case_analysis [get_ports test_mode]
     }
-    if {$hold < 0} {
-        set fenced_nets {}
-        foreach net [$block getNets] {
-            set name [$net getName]
-            if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $nets_before $name]
-                    && [dict exists $nets_routed $name] && [dict get $nets_before $name] eq [dict get $nets_routed $name]} {
-                $net setDoNotTouch 1
-                lappend fenced_nets $net
-            }
-        }
+    if {[sta::worst_slack -min -corner fast] < 0} {
+        eco_fence $fenced_nets 1
         eco_repair "hold repair on the extraction" {repair_timing -hold -hold_margin 0.02 -max_passes 10 -verbose}
         eco_fence $fenced_nets 0
     }

@@ -6,7 +6,7 @@
 # locked, this mends each pin still over its limit at any corner: a cell is
 # sized up one step, and an SRAM output, whose limit is 64 fF, gets its buffer
 # and that buffer's diode moved to the outer edge of the pin channel, in front
-# of the pin. A load over its slew limit gets its net's driver sized up two
+# of the pin, once it is over REPAIR_SRAM_CAP_RATIO of that limit. A load over its slew limit gets its net's driver sized up two
 # steps. The moved and resized cells are freed for the legalization that
 # follows, and their nets are routed again.
 
@@ -25,6 +25,14 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 utl::info FLW 970 "[llength $violators] pins over their capacitance limit"
+
+# Add the SRAM outputs near their limit, which the list above can leave out (sram_output_caps.tcl)
+source $::env(FLOW_DIR)/scripts/sram_output_caps.tcl
+foreach miss [sram_output_misses] {
+    if {[lsearch -exact $violators [lindex $miss 0]] < 0} {
+        lappend violators [lindex $miss 0]
+    }
+}
 
 # Find an instance from its reported name, whose brackets odb keeps escaped
 proc eco_find_inst {block name} {

@@ -22,7 +22,8 @@ foreach corner $corners {
 }
 
 # Count the pins over their limits
-# A capacitance or slew miss calls for a second pass, whose edits size the driver up.
+# A capacitance or slew miss calls for a second pass, whose edits size the driver up or move an SRAM output's
+# buffer in front of its pin.
 set counts {}
 foreach check {max_slew max_capacitance} {
     set report_file $::env(REPAIR_CHECK_REPORT).$check
@@ -32,6 +33,11 @@ foreach check {max_slew max_capacitance} {
     close $report
     puts "repair-check: [dict get $counts $check] pins over their [string map {max_ {}} $check] limit"
 }
+
+# Count the SRAM outputs near their limit, which the reports above can leave out (sram_output_caps.tcl)
+source $::env(FLOW_DIR)/scripts/sram_output_caps.tcl
+dict set counts sram_output [llength [sram_output_misses]]
+puts "repair-check: [dict get $counts sram_output] SRAM outputs over $::env(REPAIR_SRAM_CAP_RATIO) of their capacitance limit"
 
 # Measure setup in the functional mode and hold with the test inputs free
 # The repairs judge a buffer that they add with no wire, so a setup or hold miss on the stage's own extraction
@@ -49,5 +55,6 @@ puts "repair-check: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, 
 
 # Leave the count of misses for the flow, which runs a second pass on any
 set status [open $::env(REPAIR_CHECK_STATUS) w]
-puts $status [expr {[dict get $counts max_capacitance] + [dict get $counts max_slew] + $timing_misses}]
+puts $status [expr {[dict get $counts max_capacitance] + [dict get $counts max_slew] + [dict get $counts sram_output]
+    + $timing_misses}]
 close $status
