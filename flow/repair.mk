@@ -9,3 +9,6 @@ REPAIR_FAST_C_SCALE = 0.88
 # the pin. The extraction read 64.51 fF on one output at a48a36a, as sign-off did, while the resizer's list of
 # violators held none; the next outputs read 58.8 and 52.6 fF.
 export REPAIR_SRAM_CAP_RATIO = 0.9
+# An SRAM input over this share of the slow view's 0.5952 ns slew limit, on a net that an ECO round changed,
+# gets its driver sized up in the round (eco_round.tcl). The eco1 round of a48a36a left one at 0.603 ns.
+export REPAIR_SRAM_SLEW_RATIO = 0.9

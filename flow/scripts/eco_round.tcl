@@ -506,45 +506,97 @@ eco_route $block $nets_before 1
 # that the round reports what it leaves on its own extraction.
 
 # Pins over their slew or capacitance limit on the nets that the round changed
+# The resizer's lists of violators leave out SRAM pins just over their limits (sram_pin_limits.tcl), so the
+# SRAM outputs and inputs are measured on their own as well, against REPAIR_SRAM_CAP_RATIO and
+# REPAIR_SRAM_SLEW_RATIO of their limits.
+source $::env(FLOW_DIR)/scripts/sram_pin_limits.tcl
 proc eco_limit_misses {block nets_before} {
-    set misses {}
+    set candidates {}
     foreach check {max_slew max_capacitance} {
         set report_file [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_$check.rpt]
         report_check_types -$check -violators > $report_file
         set report [open $report_file]
         foreach line [split [read $report] "\n"] {
-            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-                continue
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                lappend candidates [list $pin [string map {max_ {}} $check]]
             }
-            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-            if {$net eq ""} {
-                utl::error FLW 990 "No net found for the pin $pin over its [string map {max_ {}} $check] limit."
-            }
-            set name [get_full_name $net]
-            set db_net [$block findNet $name]
-            if {$db_net eq "NULL"} {
-                set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
-            }
-            if {$db_net eq "NULL"} {
-                utl::error FLW 991 "No net $name in the database."
-            }
-            set db_name [$db_net getName]
-            set pins {}
-            foreach iterm [$db_net getITerms] {
-                set inst [$iterm getInst]
-                lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                    [$inst getLocation] [$inst getOrient]]
-            }
-            if {[dict exists $nets_before $db_name] && [dict get $nets_before $db_name] eq [lsort $pins]} {
-                eco_progress "$pin over its [string map {max_ {}} $check] limit on a net that the round left alone"
-                continue
-            }
-            eco_progress "$pin over its [string map {max_ {}} $check] limit"
-            lappend misses $pin
         }
         close $report
     }
+    foreach miss [sram_output_misses] {
+        lappend candidates [list [lindex $miss 0] "SRAM output capacitance"]
+    }
+    foreach miss [sram_input_slew_misses] {
+        lappend candidates [list [lindex $miss 0] "SRAM input slew"]
+    }
+    set misses {}
+    foreach candidate [lsort -unique $candidates] {
+        lassign $candidate pin kind
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} {
+            utl::error FLW 990 "No net found for the pin $pin over its $kind limit."
+        }
+        set name [get_full_name $net]
+        set db_net [$block findNet $name]
+        if {$db_net eq "NULL"} {
+            set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$db_net eq "NULL"} {
+            utl::error FLW 991 "No net $name in the database."
+        }
+        set db_name [$db_net getName]
+        set pins {}
+        foreach iterm [$db_net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        if {[dict exists $nets_before $db_name] && [dict get $nets_before $db_name] eq [lsort $pins]} {
+            eco_progress "$pin over its $kind limit on a net that the round left alone"
+            continue
+        }
+        eco_progress "$pin over its $kind limit"
+        lappend misses [list $pin $kind $db_net]
+    }
     return $misses
+}
+
+# Size up the driver of each SRAM input that the round left over its slew margin, two steps where the library
+# has them: the resizer's repair judges the SRAM input by the typical view's limit, and left it so
+proc eco_size_sram_drivers {misses} {
+    foreach miss $misses {
+        lassign $miss pin kind db_net
+        if {$kind ne "SRAM input slew"} {
+            continue
+        }
+        set driver "NULL"
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+            eco_progress "$pin: no cell drives it, left"
+            continue
+        }
+        set master [$driver getMaster]
+        if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family strength]} {
+            utl::error FLW 992 "No drive strength in [$master getName] for the pin $pin."
+        }
+        set stronger "NULL"
+        for {set next [expr {$strength * 4}]} {$next >= $strength * 2} {set next [expr {$next / 2}]} {
+            if {$next <= 16 && [set candidate [[ord::get_db] findMaster $family$next]] ne "NULL"} {
+                set stronger $candidate
+                break
+            }
+        }
+        if {$stronger eq "NULL"} {
+            eco_progress "$pin: no stronger cell than [$master getName], left"
+            continue
+        }
+        $driver swapMaster $stronger
+        eco_progress "$pin: driver [$driver getName] sized from [$master getName] to [$stronger getName]"
+    }
 }
 
 # Delay the clock of each capture flip-flop that still misses setup, where the paths it launches have room
@@ -694,6 +746,7 @@ foreach pass {2 3 4} {
         eco_fence $fenced_nets 1
         eco_repair "slew and capacitance repair on the extraction" {repair_design -slew_margin 20 -cap_margin 20 -verbose}
         eco_fence $fenced_nets 0
+        eco_size_sram_drivers $limit_misses
     }
     if {$repair_setup} {
         set_case_analysis 0 [get_ports scan_en]

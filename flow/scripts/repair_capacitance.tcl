@@ -26,8 +26,8 @@ foreach line [split [read $report] "\n"] {
 close $report
 utl::info FLW 970 "[llength $violators] pins over their capacitance limit"
 
-# Add the SRAM outputs near their limit, which the list above can leave out (sram_output_caps.tcl)
-source $::env(FLOW_DIR)/scripts/sram_output_caps.tcl
+# Add the SRAM outputs near their limit, which the list above can leave out (sram_pin_limits.tcl)
+source $::env(FLOW_DIR)/scripts/sram_pin_limits.tcl
 foreach miss [sram_output_misses] {
     if {[lsearch -exact $violators [lindex $miss 0]] < 0} {
         lappend violators [lindex $miss 0]

@@ -34,8 +34,8 @@ foreach check {max_slew max_capacitance} {
     puts "repair-check: [dict get $counts $check] pins over their [string map {max_ {}} $check] limit"
 }
 
-# Count the SRAM outputs near their limit, which the reports above can leave out (sram_output_caps.tcl)
-source $::env(FLOW_DIR)/scripts/sram_output_caps.tcl
+# Count the SRAM outputs near their limit, which the reports above can leave out (sram_pin_limits.tcl)
+source $::env(FLOW_DIR)/scripts/sram_pin_limits.tcl
 dict set counts sram_output [llength [sram_output_misses]]
 puts "repair-check: [dict get $counts sram_output] SRAM outputs over $::env(REPAIR_SRAM_CAP_RATIO) of their capacitance limit"
 

@@ -1,4 +1,4 @@
-# SRAM outputs near their capacitance limit
+# SRAM pins near their capacitance and slew limits
 #
 # report_check_types -max_capacitance -violators lists no pin whose miss is below the report's rounding: the
 # repair check of a48a36a read no pin over its limit, while the same database and parasitics give 64.51 fF
@@ -49,6 +49,50 @@ proc sram_output_misses {} {
     utl::info FLW 944 "$measured SRAM outputs measured, [llength $misses] above [format %.1f [expr {$threshold * 1000}]] fF"
     foreach miss $misses {
         utl::info FLW 945 "[lindex $miss 0]: [format %.2f [expr {[lindex $miss 1] * 1000}]] fF"
+    }
+    return $misses
+}
+
+# Each SRAM input pin whose slew is over REPAIR_SRAM_SLEW_RATIO of the slow view's 0.5952 ns limit, with its
+# slew in ns (the worst over the loaded corners, which is the slow one's). report_check_types -max_slew
+# -violators left out an SRAM input 8 ps over that limit in the eco1 round of a48a36a, which sign-off read.
+set ::sram_input_slew_limit_ns 0.5952
+proc sram_input_slew_misses {} {
+    if {![info exists ::env(REPAIR_SRAM_SLEW_RATIO)] || ![string is double -strict $::env(REPAIR_SRAM_SLEW_RATIO)]} {
+        utl::error FLW 946 "REPAIR_SRAM_SLEW_RATIO is not set to a number."
+    }
+    set threshold [expr {$::env(REPAIR_SRAM_SLEW_RATIO) * $::sram_input_slew_limit_ns}]
+    set misses {}
+    set measured 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet [string map {\\ {}} $pin_name]]
+            if {$pin eq ""} {
+                utl::error FLW 947 "No timing pin for $pin_name."
+            }
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew]} {
+                utl::error FLW 948 "No slew on $pin_name."
+            }
+            incr measured
+            if {$slew > $threshold} {
+                lappend misses [list [get_full_name $pin] $slew]
+            }
+        }
+    }
+    if {$measured == 0} {
+        utl::error FLW 949 "No SRAM input was measured."
+    }
+    utl::info FLW 938 "$measured SRAM inputs measured, [llength $misses] above [format %.3f $threshold] ns"
+    foreach miss $misses {
+        utl::info FLW 939 "[lindex $miss 0]: [format %.3f [lindex $miss 1]] ns"
     }
     return $misses
 }
