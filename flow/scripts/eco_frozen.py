@@ -17,7 +17,8 @@ def main():
 
     # Name each change as sign-off prints it
     # placement fails on a removed or moved cell, and clock_tree on a new sink, so those are listed. A renamed
-    # flip-flop counts as both.
+    # flip-flop counts as both. A clock change is a useful-skew cell that the round put on a leaf, or a flip-flop
+    # behind it, which clock_tree names as added or moved.
     names = set()
     counts = {}
     with open(arguments.changes) as handle:
@@ -27,7 +28,7 @@ def main():
                 continue
             kind = fields[0]
             counts[kind] = counts.get(kind, 0) + 1
-            if kind in ("removed", "moved", "flop"):
+            if kind in ("removed", "moved", "flop", "clock"):
                 names.add(fields[1])
             elif kind == "renamed":
                 names.update(fields[1:3])
@@ -48,8 +49,9 @@ def main():
         lines.append("]")
         lines.append(
             f'reason = "{arguments.revision} is a script on the routed database: the gates of the replaced logic '
-            'are removed, cells that the repairs resized are legalized in place, and the new flip-flops join '
-            'existing clock leaves"')
+            'are removed, cells that the repairs resized are legalized in place, the new flip-flops join '
+            'existing clock leaves, and a capture flip-flop still short of setup on the round\'s extraction may '
+            'move behind a delay cell of its own on its leaf"')
     lines += [
         "",
         "# Cells added plus cells moved",

@@ -1069,8 +1069,9 @@ class Layout:
             if owner == "port":
                 continue
             # A leaf behind a delay cell is a useful-skew leaf (flow/scripts/useful_skew.tcl), late on purpose for
-            # the flip-flops that it holds, so it takes no new one.
-            if self.database.masters[owner].startswith("sg13g2_dlygate"):
+            # the flip-flops that it holds, so it takes no new one. The useful-skew cell can also be a buffer, so
+            # its name (useful_skew, or an ECO round's <revision>_useful_skew) marks it too.
+            if self.database.masters[owner].startswith("sg13g2_dlygate") or "useful_skew" in owner:
                 continue
             if any(load != "port" and pin == "CLK" and SCAN_FLOP.fullmatch(self.database.masters[load])
                    for load, pin in self.database.loads.get(net, [])) and self.clock_root(net) == root:

@@ -603,7 +603,8 @@ proc eco_size_sram_drivers {misses} {
 # One delay cell takes the short flip-flops of one clock net (insert_buffer -load_pins), and the cell of the list
 # that gives the best of their setup slack and their launched paths' slack less 0.05 ns is kept, as long as hold
 # into them stays at 0.05 ns or more and their clock slew within 0.45 ns; a cell that gains nothing is taken out.
-# The new clock net has no extraction, only its pins, until the next pass extracts it.
+# The new clock net has no extraction, only its pins, until the next pass extracts it. Each kept cell and the
+# flip-flops behind it are listed among the round's changes, since they change the start's clock tree.
 proc eco_useful_skew {block} {
     set cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set groups [dict create]
@@ -662,6 +663,10 @@ proc eco_useful_skew {block} {
         } else {
             replace_cell [get_cells $buffer] [lindex [get_lib_cells $best_cell] 0]
             incr added
+            lappend ::eco_clock_changes $buffer
+            foreach inst $insts {
+                lappend ::eco_clock_changes [get_full_name $inst]
+            }
             eco_progress "useful skew: $net: [llength $insts] flip-flops behind $buffer ($best_cell),\
                 [format %.3f [lindex $before 0]] to [format %.3f $best_score] ns"
         }
@@ -703,6 +708,7 @@ proc eco_skew_score {insts} {
     return [list $score $hold $slew]
 }
 set ::eco_useful_skew_count 0
+set ::eco_clock_changes {}
 
 foreach pass {2 3 4} {
     set suffix [expr {$pass == 2 ? "" : $pass - 1}]
@@ -777,6 +783,10 @@ foreach flop $new_flops {
 }
 foreach name $removed_cells {
     lappend changes "removed [string map {\\ {}} $name]"
+}
+# The useful-skew cells and the flip-flops behind them change the start's clock tree
+foreach name $::eco_clock_changes {
+    lappend changes "clock [string map {\\ {}} $name]"
 }
 set added 0
 set added_diodes 0
