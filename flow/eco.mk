@@ -14,7 +14,7 @@ ECO2_START ?= $(call ECO_RESULTS,eco1)/6_final.odb
 ECO2_AFTER ?= $(call ECO_RESULTS,eco1)/eco1.done
 ECO_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_SCRIPTS)/eco_patch.py \
     $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_frozen.py $(FLOW_SCRIPTS)/eco_extract.tcl \
-    $(FLOW_SCRIPTS)/sram_pin_limits.tcl
+    $(FLOW_SCRIPTS)/sram_pin_limits.tcl $(FLOW_SCRIPTS)/eco_measure.tcl
 ECO_SYNTH_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco_flatten.tcl
 ECO1_PATCHES = $(sort $(wildcard $(FLOW_PROJECT)/eco/eco1/*))
 ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard $(FLOW_PROJECT)/eco/eco2/*))

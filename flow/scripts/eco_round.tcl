@@ -505,30 +505,10 @@ eco_route $block $nets_before 1
 # Repair after routing is repeated where its own reroute leaves a miss, and the last pass only measures, so
 # that the round reports what it leaves on its own extraction.
 
-# Pins over their slew or capacitance limit on the nets that the round changed
-# The resizer's lists of violators leave out SRAM pins just over their limits (sram_pin_limits.tcl), so the
-# SRAM outputs and inputs are measured on their own as well, against REPAIR_SRAM_CAP_RATIO and
-# REPAIR_SRAM_SLEW_RATIO of their limits.
-source $::env(FLOW_DIR)/scripts/sram_pin_limits.tcl
-proc eco_limit_misses {block nets_before} {
-    set candidates {}
-    foreach check {max_slew max_capacitance} {
-        set report_file [file join $::env(OBJECTS_DIR) $::env(ECO_NAME)_$check.rpt]
-        report_check_types -$check -violators > $report_file
-        set report [open $report_file]
-        foreach line [split [read $report] "\n"] {
-            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-                lappend candidates [list $pin [string map {max_ {}} $check]]
-            }
-        }
-        close $report
-    }
-    foreach miss [sram_output_misses] {
-        lappend candidates [list [lindex $miss 0] "SRAM output capacitance"]
-    }
-    foreach miss [sram_input_slew_misses] {
-        lappend candidates [list [lindex $miss 0] "SRAM input slew"]
-    }
+# Pins over their slew or capacitance limit on the nets that the round changed, from the measurement's list
+# (eco_measure.tcl: the resizer's lists of violators, and the SRAM outputs and inputs measured on their own
+# against REPAIR_SRAM_CAP_RATIO and REPAIR_SRAM_SLEW_RATIO of their limits, which those lists can leave out)
+proc eco_limit_misses {block nets_before candidates} {
     set misses {}
     foreach candidate [lsort -unique $candidates] {
         lassign $candidate pin kind
@@ -600,23 +580,19 @@ proc eco_size_sram_drivers {misses} {
 }
 
 # Delay the clock of each capture flip-flop that still misses setup, where the paths it launches have room
-# One delay cell takes the short flip-flops of one clock net (insert_buffer -load_pins), and the cell of the list
+# The flip-flops are those that the measurement of the routed round finds short (eco_measure.tcl), since this
+# session reads the new nets too well. One delay cell takes the short flip-flops of one clock net (insert_buffer -load_pins), and the cell of the list
 # that gives the best of their setup slack and their launched paths' slack less 0.05 ns is kept, as long as hold
 # into them stays at 0.05 ns or more and their clock slew within 0.45 ns; a cell that gains nothing is taken out.
 # The new clock net has no extraction, only its pins, until the next pass extracts it. Each kept cell and the
 # flip-flops behind it are listed among the round's changes, since they change the start's clock tree.
-proc eco_useful_skew {block} {
+proc eco_useful_skew {block names} {
     set cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set groups [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set inst [get_cells -of_objects $pin]
-        if {![string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $inst] name]]
-                || [get_property $pin lib_pin_name] ni {D SCD}} {
-            continue
+    foreach name $names {
+        set inst [get_cells -quiet $name]
+        if {$inst eq ""} {
+            utl::error FLW 997 "No flip-flop $name in the round's design."
         }
         set clock_net [get_nets -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]]
         dict lappend groups [get_full_name $clock_net] $inst
@@ -714,21 +690,48 @@ foreach pass {2 3 4} {
     set suffix [expr {$pass == 2 ? "" : $pass - 1}]
     set routed_db $::env(OBJECTS_DIR)/${eco}_routed.odb
     set routed_spef $::env(OBJECTS_DIR)/${eco}_routed.spef
+    set measure_file $::env(OBJECTS_DIR)/${eco}_routed${suffix}_measure.tcl
     write_db $routed_db
-    file delete $routed_spef
+    file delete $routed_spef $measure_file
     if {[catch {exec env ECO_EXTRACT_DB=$routed_db ECO_EXTRACT_SPEF=$routed_spef $::env(OPENROAD_EXE) -exit -no_init \
             -threads $::env(NUM_CORES) -no_splash $::env(FLOW_DIR)/scripts/eco_extract.tcl >@stdout 2>@1} message]
             || ![file exists $routed_spef]} {
         utl::error FLW 989 "The extraction of the routed round failed: $message"
     }
-    file delete $routed_db
+    set spefs {}
     foreach corner $corners {
         set scaled $::env(OBJECTS_DIR)/${eco}_routed_$corner.spef
         exec sed "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $::env(ECO_C_SCALES) $corner] PF/" $routed_spef > $scaled
+        lappend spefs $corner $scaled
+    }
+
+    # Time the routed result in a session of its own (eco_measure.tcl): its figures are the round's
+    if {[catch {exec env ECO_MEASURE_DB=$routed_db ECO_MEASURE_SPEFS=$spefs ECO_MEASURE_OUT=$measure_file \
+            $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash \
+            $::env(FLOW_DIR)/scripts/eco_measure.tcl >@stdout 2>@1} message] || ![file exists $measure_file]} {
+        utl::error FLW 993 "The measurement of the routed round failed: $message"
+    }
+    set handle [open $measure_file]
+    set measured [read $handle]
+    close $handle
+    file delete $routed_db
+    foreach key {setup_ns tns_ns hold_ns short limits} {
+        if {![dict exists $measured $key]} {
+            utl::error FLW 994 "The measurement $measure_file has no $key."
+        }
+    }
+    set setup [dict get $measured setup_ns]
+    set hold [dict get $measured hold_ns]
+    eco_figure setup_slack_routed${suffix}_ns [format %.3f $setup]
+    eco_figure setup_tns_routed${suffix}_ns [format %.3f [dict get $measured tns_ns]]
+    eco_figure hold_slack_routed${suffix}_ns [format %.3f $hold]
+
+    # Read the same parasitics into this session for its repairs, whose own view of the new nets stays optimistic
+    foreach {corner scaled} $spefs {
         read_spef -corner $corner $scaled
     }
-    lassign [eco_slack routed$suffix] setup hold
-    set limit_misses [eco_limit_misses $block $nets_before]
+    eco_slack session_routed$suffix
+    set limit_misses [eco_limit_misses $block $nets_before [dict get $measured limits]]
     eco_figure limit_misses_routed${suffix} [llength $limit_misses]
     set repair_setup [expr {$setup < 0 && $start_setup >= 0}]
     if {(!$repair_setup && $hold >= 0 && [llength $limit_misses] == 0) || $pass == 4} {
@@ -759,13 +762,11 @@ foreach pass {2 3 4} {
         set_case_analysis 0 [get_ports test_mode]
         eco_repair "setup repair on the extraction" \
             {repair_timing -setup -setup_margin 0.15 -max_passes 10 -sequence sizeup -verbose}
-        if {[sta::worst_slack -max -corner slow] < 0} {
-            eco_figure useful_skew_cells_$pass [eco_useful_skew $block]
-        }
+        eco_figure useful_skew_cells_$pass [eco_useful_skew $block [dict keys [dict get $measured short]]]
         unset_case_analysis [get_ports scan_en]
         unset_case_analysis [get_ports test_mode]
     }
-    if {[sta::worst_slack -min -corner fast] < 0} {
+    if {$hold < 0 || [sta::worst_slack -min -corner fast] < 0} {
         eco_fence $fenced_nets 1
         eco_repair "hold repair on the extraction" {repair_timing -hold -hold_margin 0.02 -max_passes 10 -verbose}
         eco_fence $fenced_nets 0
