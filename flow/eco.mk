@@ -14,7 +14,8 @@ ECO2_START ?= $(call ECO_RESULTS,eco1)/6_final.odb
 ECO2_AFTER ?= $(call ECO_RESULTS,eco1)/eco1.done
 ECO_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_SCRIPTS)/eco_patch.py \
     $(FLOW_SCRIPTS)/eco_check.tcl $(FLOW_SCRIPTS)/eco_frozen.py $(FLOW_SCRIPTS)/eco_extract.tcl \
-    $(FLOW_SCRIPTS)/sram_pin_limits.tcl $(FLOW_SCRIPTS)/eco_measure.tcl
+    $(FLOW_SCRIPTS)/sram_pin_limits.tcl $(FLOW_SCRIPTS)/eco_measure.tcl \
+    $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_routed.tcl
 ECO_SYNTH_INPUTS = $(FLOW_DIR)/eco.mk $(FLOW_SCRIPTS)/eco_flatten.tcl
 ECO1_PATCHES = $(sort $(wildcard $(FLOW_PROJECT)/eco/eco1/*))
 ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard $(FLOW_PROJECT)/eco/eco2/*))
@@ -75,8 +76,15 @@ define eco_round
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
 	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_round.tcl RUN_LOG_NAME_STEM=6_$(1)
-	@grep -q "\[INFO FLW-0980\] $(1), [0-9]* s: done" $(call ECO_LOGS,$(1))/6_$(1).log || \
-	    { echo "flow: the $(1) round did not finish, see $(call ECO_LOGS,$(1))/6_$(1).log"; exit 1; }
+	@grep -q "\[INFO FLW-0980\] $(1), [0-9]* s: pass 1 written" $(call ECO_LOGS,$(1))/6_$(1).log || \
+	    { echo "flow: the $(1) round's first session did not finish, see $(call ECO_LOGS,$(1))/6_$(1).log"; exit 1; }
+	@echo "flow: $(1) repairs on its own extraction"
+	ECO_NAME=$(1) ECO_C_SCALES="slow $(REPAIR_SLOW_C_SCALE) fast $(REPAIR_FAST_C_SCALE) typ 1" \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
+	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_routed.tcl RUN_LOG_NAME_STEM=6_$(1)_routed
+	@grep -q "\[INFO FLW-0980\] $(1), [0-9]* s: done" $(call ECO_LOGS,$(1))/6_$(1)_routed.log || \
+	    { echo "flow: the $(1) round did not finish, see $(call ECO_LOGS,$(1))/6_$(1)_routed.log"; exit 1; }
 	cp $(call ECO_RESULTS,$(1))/6_1_fill.sdc $(call ECO_RESULTS,$(1))/6_final.sdc
 	@echo "flow: $(1) final report and GDS"
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -88,7 +96,8 @@ define eco_round
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) \
 	    run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_check.tcl RUN_LOG_NAME_STEM=6_$(1)_check
-	@grep -h '^eco-figure $(1) ' $(call ECO_LOGS,$(1))/6_$(1).log $(call ECO_LOGS,$(1))/6_$(1)_check.log \
+	@grep -h '^eco-figure $(1) ' $(call ECO_LOGS,$(1))/6_$(1).log $(call ECO_LOGS,$(1))/6_$(1)_routed.log \
+	    $(call ECO_LOGS,$(1))/6_$(1)_check.log \
 	    | tee $(call ECO_RESULTS,$(1))/$(1)_figures.txt
 	$(PYTHON) $(FLOW_SCRIPTS)/eco_frozen.py --changes $(call ECO_RESULTS,$(1))/$(1)_changes.txt \
 	    --start $(patsubst $(FLOW_PROJECT)/%,%,$(2)) --revision $(1) --output $(call ECO_RESULTS,$(1))/$(1)_frozen.toml

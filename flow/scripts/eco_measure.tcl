@@ -1,11 +1,11 @@
 # Time a routed ECO round in a session of its own, on its own extraction
 #
-# The round gives each net that its patch creates a wire capacitance by set_load before routing, and in
-# OpenSTA a net's set_load takes precedence over its parasitics, which the round cannot take back. Read so,
-# the eco1 round from a48a36a's base read +0.106 ns on its last extraction where a session that read the same
-# database and SPEF without set_load read -0.139 ns, as sign-off did. So the round's figures and its choice of
-# the flip-flops that need useful skew come from this session, which reads the routed database, the
-# constraints and each corner's scaled SPEF and nothing else.
+# The round's figures for each routed pass, its limit misses and its choice of the flip-flops that need useful
+# skew come from this session, which reads only the routed database, the constraints and each corner's scaled
+# SPEF. The round's own session once read the routed eco1 of the a48a36a base at +0.106 ns where this reading
+# gave -0.139 ns, as sign-off did: that session had given the patch's new nets a set_load, which OpenSTA puts
+# before their parasitics. The repairs after routing now run in a session without it (eco_routed.tcl), and
+# this one stays the judge of each pass.
 #
 # Environment: ECO_MEASURE_DB (routed database), ECO_MEASURE_SPEFS (corner SPEF ...), ECO_MEASURE_OUT (a Tcl
 # dict: setup_ns, tns_ns, hold_ns, short (flip-flops whose D or SCD misses setup in the functional mode at the
