@@ -92,22 +92,50 @@ proc eco_limit_misses {block nets_before candidates} {
     return $misses
 }
 
-# Size up the driver of each SRAM input that the round left over its slew margin, two steps where the library
-# has them: the resizer's repair judges the SRAM input by the typical view's limit, and left it so
-proc eco_size_sram_drivers {misses} {
+# Size up the driver of each net that the round left over a slew or capacitance limit, two steps where the
+# library has them; an SRAM output over its margin has its buffer moved in front of the pin as in the repair
+# stage. The resizer's repair_design is not used here: it counts the preventive antenna diodes as fanout
+# (sign-off does not), and on the trial at 9dce46c it put 111 buffers on 52 of the round's nets for fanout,
+# which took the revision to 476 cells added and moved, over the 400 allowed.
+proc eco_size_limit_drivers {misses} {
+    set sized {}
     foreach miss $misses {
         lassign $miss pin kind db_net
-        if {$kind ne "SRAM input slew"} {
-            continue
-        }
         set driver "NULL"
         foreach iterm [$db_net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        if {$driver eq "NULL"} {
             eco_progress "$pin: no cell drives it, left"
+            continue
+        }
+        if {[lsearch -exact $sized $driver] >= 0} {
+            continue
+        }
+        if {[[$driver getMaster] isBlock]} {
+            # An SRAM output: its loads go in front of the pin, as repair_capacitance.tcl places them
+            set iterm [$driver findITerm [lindex [split $pin /] end]]
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            switch [$driver getOrient] {
+                R0 { set target [list $pin_x [expr {[[$driver getBBox] yMin] - $channel - 2 * 3780}]] }
+                MX { set target [list $pin_x [expr {[[$driver getBBox] yMax] + $channel + 3780}]] }
+                R90 { set target [list [expr {[[$driver getBBox] xMax] + $channel + 2000}] $pin_y] }
+                R270 { set target [list [expr {[[$driver getBBox] xMin] - $channel - 12000}] $pin_y] }
+            }
+            foreach load [$db_net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $driver} {
+                    [$load getInst] setLocation {*}$target
+                    [$load getInst] setPlacementStatus PLACED
+                    eco_progress "$pin: [[$load getInst] getName] moved in front of the pin"
+                }
+            }
+            lappend sized $driver
             continue
         }
         set master [$driver getMaster]
@@ -126,17 +154,36 @@ proc eco_size_sram_drivers {misses} {
             continue
         }
         $driver swapMaster $stronger
-        eco_progress "$pin: driver [$driver getName] sized from [$master getName] to [$stronger getName]"
+        lappend sized $driver
+        eco_progress "$pin ($kind): driver [$driver getName] sized from [$master getName] to [$stronger getName]"
     }
 }
 
+# Cells added and moved so far against the start, antenna diodes apart, as sign-off counts them
+proc eco_cells_spent {block cells_before} {
+    set spent 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                incr spent
+            }
+        } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+            incr spent
+        }
+    }
+    return $spent
+}
+
 # Delay the clock of each capture flip-flop that still misses setup, where the paths it launches have room
-# The flip-flops are those that the measurement of the routed round finds short (eco_measure.tcl). One delay cell takes the short flip-flops of one clock net (insert_buffer -load_pins), and the cell of the list
-# that gives the best of their setup slack and their launched paths' slack less 0.05 ns is kept, as long as hold
-# into them stays at 0.05 ns or more and their clock slew within 0.45 ns; a cell that gains nothing is taken out.
-# The new clock net has no extraction, only its pins, until the next pass extracts it. Each kept cell and the
-# flip-flops behind it are listed among the round's changes, since they change the start's clock tree.
-proc eco_useful_skew {block names} {
+# The flip-flops are those that the measurement of the routed round finds short (eco_measure.tcl). One delay
+# cell takes the short flip-flops of one clock net (insert_buffer -load_pins), and the cell of the list that
+# gives the best of their setup slack and their launched paths' slack less 0.05 ns is kept, as long as hold
+# into them stays at 0.05 ns or more and their clock slew within 0.45 ns; a cell that gains nothing is taken
+# out. The new clock net has no extraction, only its pins, until the next pass extracts it. Each kept cell and
+# the flip-flops behind it are listed among the round's changes, since they change the start's clock tree. No
+# more cells are kept than the budget allows.
+proc eco_useful_skew {block names budget} {
     set cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set groups [dict create]
     foreach name $names {
@@ -149,6 +196,10 @@ proc eco_useful_skew {block names} {
     }
     set added 0
     dict for {net insts} $groups {
+        if {$added >= $budget} {
+            eco_progress "useful skew: the cell budget is spent, [dict size $groups] clock nets had short flip-flops"
+            break
+        }
         set insts [lsort -unique $insts]
         set before [eco_skew_score $insts]
         set clock_pins {}
@@ -236,7 +287,10 @@ proc eco_skew_score {insts} {
 set ::eco_useful_skew_count 0
 set ::eco_clock_changes {}
 
-foreach pass {2 3 4} {
+# The useful-skew cells stop 5 short of the 400 cells added and moved that a revision may spend
+set ::eco_cell_budget 395
+
+foreach pass {2 3 4 5} {
     set suffix [expr {$pass == 2 ? "" : $pass - 1}]
     set routed_db $::env(OBJECTS_DIR)/${eco}_routed.odb
     set routed_spef $::env(OBJECTS_DIR)/${eco}_routed.spef
@@ -284,7 +338,7 @@ foreach pass {2 3 4} {
     set limit_misses [eco_limit_misses $block $nets_before [dict get $measured limits]]
     eco_figure limit_misses_routed${suffix} [llength $limit_misses]
     set repair_setup [expr {$setup < 0 && $start_setup >= 0}]
-    if {(!$repair_setup && $hold >= 0 && [llength $limit_misses] == 0) || $pass == 4} {
+    if {(!$repair_setup && $hold >= 0 && [llength $limit_misses] == 0) || $pass == 5} {
         break
     }
     set cells_routed [dict create]
@@ -302,17 +356,17 @@ foreach pass {2 3 4} {
         }
     }
     if {[llength $limit_misses] > 0} {
-        eco_fence $fenced_nets 1
-        eco_repair "slew and capacitance repair on the extraction" {repair_design -slew_margin 20 -cap_margin 20 -verbose}
-        eco_fence $fenced_nets 0
-        eco_size_sram_drivers $limit_misses
+        eco_size_limit_drivers $limit_misses
     }
     if {$repair_setup} {
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
         eco_repair "setup repair on the extraction" \
             {repair_timing -setup -setup_margin 0.15 -max_passes 10 -sequence sizeup -verbose}
-        eco_figure useful_skew_cells_$pass [eco_useful_skew $block [dict keys [dict get $measured short]]]
+        set spent [eco_cells_spent $block $cells_before]
+        eco_progress "$spent cells added and moved so far"
+        eco_figure useful_skew_cells_$pass \
+            [eco_useful_skew $block [dict keys [dict get $measured short]] [expr {$::eco_cell_budget - $spent}]]
         unset_case_analysis [get_ports scan_en]
         unset_case_analysis [get_ports test_mode]
     }
