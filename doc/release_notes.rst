@@ -59,9 +59,12 @@ Release 1.1 is not signed off. Its run of record, ``make signoff`` then
 (``runs/2026-12-25-power-recovery.rst``), met the power goal on every
 variant, and ended in SIGNOFF FAIL on each: the base on one SRAM output over
 its capacitance limit, ``eco1`` and ``eco2`` on that pin, one SRAM input over
-its slew limit and a setup miss into ``dx_word``. The items are listed in
-``signoff/pending``. Release 1.0 stays the signed-off release, and its views
-are the ones to integrate.
+its slew limit and a setup miss into ``dx_word``. The flow from b9c1ee7 on
+measures the SRAM pins in the repair stage and repairs the revisions after
+routing in a session of their own; trials from that run's databases cleared
+the three items (``runs/2026-12-25-sram-pins-eco-timing.rst``), and a new
+run of record is still to be made. Release 1.0 stays the signed-off release,
+and its views are the ones to integrate.
 
 =============================  ====================  ====================  ====================  ====================
 Figure                         1.0 base              1.1 base              1.1 ``eco1``          1.1 ``eco2``

@@ -2,7 +2,8 @@
 
 # Each revision synthesizes its patched RTL with the flow's own settings into <revision>_synth, whose netlist is
 # the revision's reference for equivalence. eco_round.tcl then patches the start database into the variant
-# <revision>: eco1 from the repair stage's result, eco2 from eco1's. ECO1_RTL and ECO2_RTL may name other RTL;
+# <revision> and routes it, and eco_routed.tcl repairs that on its own extraction in a second session: eco1
+# from the repair stage's result, eco2 from eco1's. ECO1_RTL and ECO2_RTL may name other RTL;
 # by default make eco-copy writes the patched RTL. ECO1_START may name another start database, and then the
 # base flow is not run in FLOW_WORK. eco2 waits for eco1's .done file; ECO2_AFTER= (empty) starts it from
 # another eco1 result.

@@ -10,5 +10,5 @@ REPAIR_FAST_C_SCALE = 0.88
 # violators held none; the next outputs read 58.8 and 52.6 fF.
 export REPAIR_SRAM_CAP_RATIO = 0.9
 # An SRAM input over this share of the slow view's 0.5952 ns slew limit, on a net that an ECO round changed,
-# gets its driver sized up in the round (eco_round.tcl). The eco1 round of a48a36a left one at 0.603 ns.
+# gets its driver sized up in the round (eco_routed.tcl). The eco1 round of a48a36a left one at 0.603 ns.
 export REPAIR_SRAM_SLEW_RATIO = 0.9

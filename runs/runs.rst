@@ -63,6 +63,18 @@ Date        RTL         Change                                             Stage
             (a48a36a)   fail; 74.8 mW
 2026-12-25  eco2 patch  ECO 2 round of that run; eco1's misses carried;    eco2              -0.356    -0.424    +0.032     n/a       0    5.34 mm2, 49%
             (a48a36a)   74.8 mW
+2026-12-25  ff431e7     trial R: repair stage from that run's final        repaired          +0.103    0         +0.032     n/a       0    5.34 mm2, 49%
+            (21e8558)   stage, SRAM pins measured; electrical passes
+2026-12-25  eco1 patch  trial E: from that run's base, sizing and useful   eco1              -0.139    -0.139    +0.032     n/a       0    5.34 mm2, 49%
+            (21e8558)   skew in the round's session (read +0.106)
+2026-12-25  eco1 patch  trial E3: from trial R's base, skew scored in a    eco1              -0.723    -5.703    +0.040     n/a       0    5.34 mm2, 49%
+            (1cf5bb2)   session with set_load; stopped (own measurement)
+2026-12-25  eco1 patch  trial E4: round in two sessions; 476 cells, over   eco1              +0.087    0         +0.038     n/a       0    5.34 mm2, 49%
+            (9dce46c)   400 (own measurement)
+2026-12-25  eco1 patch  trial E5: limits by sizing, 344 cells; frozen,     eco1              +0.143    0         +0.033     n/a       0    5.34 mm2, 49%
+            (b9c1ee7)   electrical, slack, power, routing pass
+2026-12-25  eco2 patch  trial E5: ECO 2 round on E5's eco1, 16 cells;      eco2              +0.143    0         +0.033     n/a       0    5.34 mm2, 49%
+            (b9c1ee7)   frozen, electrical, slack, power, routing pass
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -96,6 +108,10 @@ The runs that decided something have a record of their own:
 * Power recovery: the clock tree, clock gating, tie cells and scan order, three
   trials at the clock tree stage, the first run at 0fe31e0 and release 1.1's
   run of record at a48a36a (``2026-12-25-power-recovery.rst``)
+* SRAM pin limits and the revisions' timing: causes of the run of record's
+  three misses, the repair stage's own SRAM measures, the ECO round in two
+  sessions, and trials from that run's databases
+  (``2026-12-25-sram-pins-eco-timing.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

@@ -19,15 +19,27 @@ release` at 149ed11 in one clone (`runs/2026-12-25-release.rst`). Its
 hand-off views are those of that run.
 
 Release 1.1 lowers the power at the workload (`doc/release_notes.rst`) and is
-**not signed off**. Its run of record is `make signoff SIGNOFF_ARGS=--record`
-then `make release`, in one fresh clone of a48a36a with an empty `build/`
-(`runs/2026-12-25-power-recovery.rst`). The base read 74.5 mW against the
-goal of 85 mW and met setup and hold at every corner, and failed one item:
-one SRAM output, `u_frame_loader.g_bank[1].u_bank.u_macro/A_DOUT[18]`, loads
-64.51 fF against its 64 fF limit (`signoff/pending`). Both revisions read 74.8 mW, and both miss setup by 0.356 ns into `dx_word` and carry two pins over their limits. The
-picture above is that run's repaired base. The flow at the head of `main` is
-a48a36a's; only `make release` changed since (one run at a time again, not yet
-through a release run).
+**not signed off**. Its run of record so far is `make signoff
+SIGNOFF_ARGS=--record` then `make release`, in one fresh clone of a48a36a with
+an empty `build/` (`runs/2026-12-25-power-recovery.rst`); the table below
+gives its figures. The base read 74.5 mW against the goal of 85 mW and met
+setup and hold at every corner, and failed one item: one SRAM output,
+`u_frame_loader.g_bank[1].u_bank.u_macro/A_DOUT[18]`, loads 64.51 fF against
+its 64 fF limit. Both revisions read 74.8 mW, miss setup by 0.356 ns into
+`dx_word` and carry two pins over their limits. The picture above is that
+run's repaired base.
+
+The flow at the head of `main` (from b9c1ee7) mends those three causes
+(`runs/2026-12-25-sram-pins-eco-timing.rst`): the repair stage measures every
+SRAM pin itself, since the resizer's list of violators left the 64.51 fF
+output out, and the ECO round repairs after routing in a session of its own,
+since the patch's `set_load` estimates had hidden the routed wires of its new
+nets. Trials from a48a36a's databases, not a run of record: the repaired base
+passed sign-off's `electrical`, `slack` (+0.103 ns, +0.032 ns), `antenna`
+and `routing`; `eco1` passed `frozen`, `antenna`, `electrical`, `slack`
+(+0.143 ns, +0.033 ns), `power` (74.8 mW) and `routing` with 344 cells added
+and moved; `eco2` passed the same checks (+0.143 ns, +0.033 ns, 74.8 mW) with
+16 cells. A new run of record at the head is the next step.
 
 ## Targets and results
 
@@ -168,13 +180,18 @@ no flat-timing script across levels is needed.
 
 ## Open
 
-- Release 1.1 is not signed off (`signoff/pending`). In its run of record at
-  a48a36a the base fails `electrical` on one SRAM output (64.51 fF for 64 fF),
-  whose buffer stands 233 um from the pin; the repair stage judges
-  capacitance on a scaled extraction that read it under the limit. `eco1`
-  also misses setup by 0.356 ns from `can_column_q[2][2]` to `dx_word[8]` (a
-  16-load select register and a capture leaf 0.40 ns early) and has one SRAM
-  input 8 ps over its slew limit. `eco2` carries both of `eco1`'s misses and adds none.
+- Release 1.1 is not signed off. In its run of record at a48a36a the base
+  fails `electrical` on one SRAM output (64.51 fF for 64 fF), and `eco1` and
+  `eco2` fail `slack` (-0.356 ns into `dx_word[8]`) and `electrical` (that
+  output, and one SRAM input 8 ps over its slew limit). The flow at b9c1ee7
+  and later mends all three in trials from that run's databases
+  (`runs/2026-12-25-sram-pins-eco-timing.rst`), but no run of record has been
+  made with it: `signoff/pending` is empty because its rows would name
+  failures that the head's flow no longer makes, and `make signoff` at the
+  head is not yet proven from an empty `build/`.
+- The revisions' useful skew changes the start's clock tree: `eco1` of the
+  trial at b9c1ee7 put 15 existing flip-flops behind delay cells of their own
+  on their leaves, which its `[frozen]` table excepts by name.
 - The base's setup (+0.101 ns) and hold (+0.032 ns) are met but below release
   1.0's (+0.395 and +0.051 ns): the RTL-gated accumulator branch arrives
   0.36 ns ahead of the lane registers that feed it, and hold drifts 15 ps from
