@@ -162,6 +162,13 @@ part of this record. The base's setup (+0.103 ns) and hold (+0.032 ns) stay
 below release 1.0's, for the causes given in
 ``2026-12-25-power-recovery.rst``.
 
+One idea for the base's setup was started and not judged: the tree stage's
+useful skew with a target of 0.3 ns instead of 0.05 ns, in a copy of trial
+R's placed database at 3 threads. After the tree 202 clock nets held
+flip-flops short of 0.3 ns, and the script estimates the whole block's
+parasitics several times for each net, so that 29 nets took 40 minutes; it
+was stopped there, and the tree stage's figures were not reached.
+
 Report excerpts
 ---------------
 

@@ -115,8 +115,8 @@ check of later runs. On 12 threads `make signoff` took 2 h 54 min for release
 | `make model-test`, `make cases` | model self-test, and regenerate `tests/cases/` |
 | `make bench` | Verilator build and the 12 testbench runs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/flow` |
-| `make repair` | repair stage on the routed database, into the variant `repair` that sign-off reads |
-| `make eco1`, `make eco2` | ECO rounds on the routed database, `eco1` from `repair` and `eco2` from `eco1` |
+| `make repair` | repair stage on the routed database, into the variant `repair` that sign-off reads; each SRAM output over 0.9 of its 64 fF limit gets its buffer in front of the pin |
+| `make eco1`, `make eco2` | ECO rounds on the routed database, `eco1` from `repair` and `eco2` from `eco1`; each patches and routes in one session (`eco_round.tcl`) and repairs on its own extraction in a second (`eco_routed.tcl`), measuring each routed pass in a session of its own (`eco_measure.tcl`) |
 | `make eco-copy`, `eco-bench` | patched copy of a revision (`VARIANT=eco1` or `eco2`) and its bench |
 | `make signoff` | every stage to GDS and both ECO rounds, then each variant's own checks beside its sign-off run |
 | `make release` | the sign-off run with the release bars for each variant, one after another |
@@ -133,7 +133,10 @@ check of later runs. On 12 threads `make signoff` took 2 h 54 min for release
 Each own check has a target that runs it on a damaged copy and must fail:
 `check-views-broken`, `scan-shift-broken` (`SCAN_SHIFT_BREAK=swap`, `cut` or
 `enable`), `clock-tree-report-broken`, `gating-report-broken` and
-`cts-power-broken`.
+`cts-power-broken`. The SRAM pin measures of the repair stage and the ECO round's
+measurement have no such target: they were seen to fail by hand on
+a48a36a's databases, which miss those limits and setup
+(`runs/2026-12-25-sram-pins-eco-timing.rst`).
 
 The CI command is `make ci`, which `.ci/run` runs once it has installed
 Xvfb and NumPy where they are missing and checked for the tools. It runs two
@@ -143,9 +146,9 @@ proof and `signoff run signoff/iapetus_dfe.toml --only
 lock,design,bench,mutants,coverage`. The layout part runs the flow through
 global placement, then its constraint, macro and supply checks, `signoff run
 --early` on the globally placed database, and `scripts/check_floorplan.tcl` on
-a legalized copy of that placement. From a fresh clone of a48a36a with an
-empty `HOME`, at low priority beside the run of record, CI passed in 768 s,
-within the aim of 20 minutes. Earlier times are in `runs/history.rst`.
+a legalized copy of that placement. From a fresh clone of a5ba033 with an
+empty `HOME`, at low priority beside a run of `make signoff`, CI passed in
+692 s, within the aim of 20 minutes (768 s at a48a36a). Earlier times are in `runs/history.rst`.
 
 ## RTL freeze
 
