@@ -157,8 +157,12 @@ a48a36a's run, and sign-off ran only the checks named. The repair stage's
 result at 21e8558 is the one that b9c1ee7 builds (no repair file changed its
 commands since), and trial E5 ran the rounds of b9c1ee7 on it at the pinned
 12 threads. A run of ``make signoff SIGNOFF_ARGS=--record`` from an empty
-``build/`` at b9c1ee7 was started at 22:29 UTC in a fresh clone; it is not
-part of this record. The base's setup (+0.103 ns) and hold (+0.032 ns) stay
+``build/`` at b9c1ee7 was started at 22:29 UTC in a fresh clone and ended
+at 02:18 UTC (3 h 49 min) with SIGNOFF PASS for the base (74.5 mW, setup
++0.103 ns, hold +0.032 ns), ``eco1`` and ``eco2`` (74.8 mW, +0.143 ns,
++0.033 ns each); its repair stage gave the same check figures as trial R.
+``make release`` is still to run in that clone, and that run's record is
+still to be written. The base's setup (+0.103 ns) and hold (+0.032 ns) stay
 below release 1.0's, for the causes given in
 ``2026-12-25-power-recovery.rst``.
 

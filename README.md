@@ -39,7 +39,12 @@ passed sign-off's `electrical`, `slack` (+0.103 ns, +0.032 ns), `antenna`
 and `routing`; `eco1` passed `frozen`, `antenna`, `electrical`, `slack`
 (+0.143 ns, +0.033 ns), `power` (74.8 mW) and `routing` with 344 cells added
 and moved; `eco2` passed the same checks (+0.143 ns, +0.033 ns, 74.8 mW) with
-16 cells. A new run of record at the head is the next step.
+16 cells. Then `make signoff SIGNOFF_ARGS=--record` ran in a fresh clone of
+b9c1ee7 with an empty `build/` (3 h 49 min, ended 02:18 UTC on 2026-12-26):
+SIGNOFF PASS for the base (74.5 mW, setup +0.103 ns, hold +0.032 ns), `eco1`
+(74.8 mW, +0.143 ns, +0.033 ns) and `eco2` (74.8 mW, +0.143 ns, +0.033 ns).
+`make release` has not yet run in that clone, so release 1.1 is not yet
+signed off and the table below still gives a48a36a's run.
 
 ## Targets and results
 
