@@ -43,49 +43,84 @@ What changed
 - The constraints of both modes limit the slew at every clock pin to 0.5 ns
   (``set_max_transition -clock_path``), because a flip-flop's clock pin energy
   and its share of the derates grow with slew.
+- The repair stage measures every SRAM pin itself: each output's net
+  capacitance against 0.9 of its 64 fF limit, and each input's slew against
+  0.9 of the slow view's 0.5952 ns. An output over that margin gets its
+  buffer moved in front of the pin, and the stage's check counts what is left.
+  The resizer's own list of violators had left out an output at 64.51 fF.
+- The ECO rounds repair after routing in a session of their own. The first
+  session patches, repairs with a wire estimate on the new nets and routes;
+  the second reads the routed database and the round's own extraction,
+  sizes cells for setup, sizes the drivers of nets over a limit, and moves a
+  capture flip-flop that is still short behind a delay cell of its own, within
+  395 cells added and moved. Each routed pass is timed in a session of its
+  own. The wire estimate of the first session had hidden the routed wires of
+  the new nets from every later reading in that session.
 - ``make signoff SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv`` after a
   change that moves the figures. Sign-off's record check holds every later run
-  within 2% of that file.
+  within 2% of that file. ``make release`` runs the three variants' sign-off
+  runs one at a time.
 
 The clock tree is new, so the block's clock arrival and its timing models
-differ from those of release 1.0. Use the views of the release that you
-integrate.
+differ from those of release 1.0 (``doc/integration.rst``, Timing models).
+Integrate release 1.1's views.
 
 Status of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is not signed off. Its run of record, ``make signoff`` then
-``make release`` in one fresh clone of a48a36a with an empty ``build/``
-(``runs/2026-12-25-power-recovery.rst``), met the power goal on every
-variant, and ended in SIGNOFF FAIL on each: the base on one SRAM output over
-its capacitance limit, ``eco1`` and ``eco2`` on that pin, one SRAM input over
-its slew limit and a setup miss into ``dx_word``. The flow from b9c1ee7 on
-measures the SRAM pins in the repair stage and repairs the revisions after
-routing in a session of their own; trials from that run's databases cleared
-the three items (``runs/2026-12-25-sram-pins-eco-timing.rst``), and a new
-run of record is still to be made. Release 1.0 stays the signed-off release,
-and its views are the ones to integrate.
+Release 1.1 is signed off. Its run of record is ``make signoff
+SIGNOFF_ARGS=--record`` and then ``make release``, both at commit b9c1ee7 in
+one fresh clone with an empty ``build/`` (``runs/2026-12-26-release-1.1.rst``).
+``make signoff`` took 3 h 49 min on 12 threads and gave SIGNOFF PASS for the
+base (29 checks), ``eco1`` (30) and ``eco2`` (30), with every own check
+passing; ``make release`` gave SIGNOFF PASS with the release bars for all
+three, nothing pending. The views of the three variants were built from that
+run's databases and passed ``make check-views``.
+
+An earlier run of record at a48a36a met the power goal and failed sign-off on
+one SRAM output over its capacitance limit and on the revisions' setup into
+``dx_word`` (``runs/2026-12-25-power-recovery.rst``); the two last changes
+above mend those causes (``runs/2026-12-25-sram-pins-eco-timing.rst``).
 
 =============================  ====================  ====================  ====================  ====================
 Figure                         1.0 base              1.1 base              1.1 ``eco1``          1.1 ``eco2``
 =============================  ====================  ====================  ====================  ====================
 power at the workload          102.1 mW              74.5 mW               74.8 mW               74.8 mW
-setup WNS, func, slow          +0.395 ns             +0.101 ns             -0.356 ns             -0.356 ns
-hold WNS, fast                 +0.051 ns             +0.032 ns             +0.032 ns             +0.032 ns
-pins over a limit              0                     1                     2                     2
-cell area                      1.552 mm2             1.424 mm2             1.432 mm2             1.432 mm2
-worst clock pin slew           75.6 ps               66.8 ps               66.7 ps               66.7 ps
+clock tree, flip-flops         42.3, 38.4 mW         20.4, 32.3 mW         20.5, 32.4 mW         20.5, 32.4 mW
+SRAMs, other logic, leakage    10.9, 10.5,           10.9, 10.8,           10.9, 11.0,           10.9, 11.0,
+                               0.024 mW              0.022 mW              0.023 mW              0.023 mW
+setup WNS, func, slow          +0.395 ns             +0.103 ns             +0.143 ns             +0.143 ns
+hold WNS, fast                 +0.051 ns             +0.032 ns             +0.033 ns             +0.033 ns
+pins over a limit              0                     0                     0                     0
+cell area                      1.552 mm2             1.424 mm2             1.432 mm2             1.433 mm2
+worst clock pin slew, typ      75.6 ps               71.2 ps               71.2 ps               71.2 ps
 clock gates                    68                    165                   165                   165
 tie cells (final netlist)      13,273                5,705                 5,706                 5,706
-delay cells (final netlist)    2,812                 1,936                 1,941                 1,941
-sign-off verdict               SIGNOFF PASS          SIGNOFF FAIL          SIGNOFF FAIL          SIGNOFF FAIL
-release bars                   SIGNOFF PASS, 30      SIGNOFF FAIL, 29      SIGNOFF FAIL, 29      SIGNOFF FAIL, 29
-                               checks
+delay cells (final netlist)    2,812                 1,936                 1,954                 1,954
+ECO cells added and moved      n/a                   n/a                   344                   16
+IR drop, worst rail            0.076%                0.077%                0.077%                0.077%
+sign-off verdict               SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
+release bars                   SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
 =============================  ====================  ====================  ====================  ====================
 
 The 1.0 figures come from ``make signoff`` at 024a265 and ``make release`` at
 149ed11 (``runs/2026-12-25-release.rst``), the 1.1 figures from the run of
-record at a48a36a.
+record at b9c1ee7.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The base's setup (+0.103 ns) and hold (+0.032 ns) are met but lie below
+  release 1.0's (+0.395 and +0.051 ns). Their causes were read (the RTL-gated
+  accumulator branch arrives 0.36 ns ahead of the lane registers that feed
+  it; hold drifts 15 ps between the repair stage's extraction and
+  sign-off's) and not mended.
+- ``eco1`` puts 15 existing flip-flops behind useful-skew delay cells of their
+  own on their leaves, which its ``[frozen]`` table excepts by name.
+- The tree builder leaves 1,074 cells without a sink (2.7 mW at typical) and
+  balances the gated branches with chains of ``sg13g2_buf_16``.
+- The open items of release 1.0 below still hold, but for the second:
+  ``make signoff`` and ``make release`` of release 1.1 ran at one commit.
 
 Release 1.0
 -----------

@@ -1,7 +1,7 @@
 Build history
 =============
 
-Iapetus-DFE reached release 1.0 through the runs listed in ``runs.rst``. The
+Iapetus-DFE reached releases 1.0 and 1.1 through the runs listed in ``runs.rst``. The
 steps that closed each part of the design are kept here with the commits that
 made them, together with the lane count decision and the CI run times.
 
@@ -123,6 +123,36 @@ pending. The hand-off views of all three were built and checked in the same
 clone (``make views``, ``make check-views``, about two minutes a variant on
 one thread each). The record is ``2026-12-25-release.rst``.
 
+Release 1.1
+-----------
+
+Release 1.1 recovered the power at the workload under the new power goal of
+85 mW, keeping every other target (``2026-12-25-power-recovery.rst``):
+
+- The clock tree takes ``sg13g2_buf_4`` leaves with clusters of up to 8
+  sinks, where release 1.0 took ``sg13g2_buf_16`` for every leaf. The SRAM
+  clock tap's target lead rose from 0.7 to 0.83 ns, so that the SRAMs keep
+  release 1.0's lead on the registers within 50 ps at every corner.
+- Synthesis infers clock gates (``sg13g2_slgcp_1``, test enable on
+  ``scan_en``) for registers of at least 8 flip-flops that load under an
+  enable; tied pins share their tie cells (up to 8 pins in a 20 um tile); the
+  scan chains are reordered by clock leaf after the tree, which removed about
+  half of the scan hold delay cells.
+- After the tree, setup repair removes the chains of rebuffer cells that it
+  strings on a path, and a useful-skew step moves capture flip-flops still
+  short of setup behind delay cells of their own.
+- The first run of record at a48a36a met the power goal (74.5 mW base,
+  74.8 mW revisions) and failed on one SRAM output over its capacitance
+  limit, and on the revisions' setup into ``dx_word``.
+- The repair stage measures every SRAM pin itself (21e8558), since the
+  resizer's list of violators left the 64.51 fF output out; the ECO round
+  repairs after routing in a session of its own (9dce46c, b9c1ee7), since the
+  patch's ``set_load`` estimates had hidden the routed wires of its new nets
+  (``2026-12-25-sram-pins-eco-timing.rst``).
+- ``make signoff SIGNOFF_ARGS=--record`` and ``make release`` at b9c1ee7 in
+  one fresh clone gave SIGNOFF PASS for the base, ``eco1`` and ``eco2``,
+  with the release bars (``2026-12-26-release-1.1.rst``).
+
 CI run time
 -----------
 
@@ -145,4 +175,7 @@ ea86f36       907 s     at low priority beside the ECO and sign-off runs, timing
 208a52b       1,184 s   at low priority beside the release runs, with ECO 1's midpoint
                         proof added to the function part
 2977fea       498 s     idle machine, release 1.0
+a48a36a       768 s     conditions not noted
+b9c1ee7       807 s     beside the first 15 minutes of a run of ``make signoff``
+a5ba033       692 s     at low priority beside a run of ``make signoff``
 ============  ========  ===========================================================

@@ -57,7 +57,7 @@ Date        RTL         Change                                             Stage
             (0fe31e0)   renames
 2026-12-25  ff431e7     trial 3: rebuffer chains removed, useful skew,     tree              +0.064    0         +0.030     n/a       n/a  5.34 mm2
             (01f7cac)   setup after hold repair, tap lead 0.83 ns
-2026-12-25  ff431e7     run of record of release 1.1 from an empty         repaired          +0.101    0         +0.032     0         0    5.34 mm2, 49%
+2026-12-25  ff431e7     first run of record of release 1.1 from an empty   repaired          +0.101    0         +0.032     0         0    5.34 mm2, 49%
             (a48a36a)   build/, 4 h 19 min; 74.5 mW; electrical fails
 2026-12-25  eco1 patch  ECO 1 round of that run; setup and electrical      eco1              -0.356    -0.424    +0.032     n/a       0    5.34 mm2, 49%
             (a48a36a)   fail; 74.8 mW
@@ -75,6 +75,12 @@ Date        RTL         Change                                             Stage
             (b9c1ee7)   electrical, slack, power, routing pass
 2026-12-25  eco2 patch  trial E5: ECO 2 round on E5's eco1, 16 cells;      eco2              +0.143    0         +0.033     n/a       0    5.34 mm2, 49%
             (b9c1ee7)   frozen, electrical, slack, power, routing pass
+2026-12-26  ff431e7     run of record of release 1.1 from an empty         repaired          +0.103    0         +0.032     0         0    5.34 mm2, 49%
+            (b9c1ee7)   build/, 3 h 49 min; 74.5 mW; SIGNOFF PASS
+2026-12-26  eco1 patch  ECO 1 round of that run, 344 cells; 74.8 mW;       eco1              +0.143    0         +0.033     n/a       0    5.34 mm2, 49%
+            (b9c1ee7)   SIGNOFF PASS
+2026-12-26  eco2 patch  ECO 2 round of that run, 16 cells; 74.8 mW;        eco2              +0.143    0         +0.033     n/a       0    5.34 mm2, 49%
+            (b9c1ee7)   SIGNOFF PASS
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -103,20 +109,23 @@ The runs that decided something have a record of their own:
   and make signoff at 1bdcb30 (``2026-12-24-eco1-rounding-bit.rst``)
 * One make signoff from an empty build folder at 024a265, the revisions' bench
   case ``held_banks``, and make release at 149ed11 (``2026-12-25-release.rst``)
-* Build history up to release 1.0: what each step closed, the lane count and
-  the CI run times (``history.rst``)
+* Build history: what each step closed up to releases 1.0 and 1.1, the lane
+  count and the CI run times (``history.rst``)
 * Power recovery: the clock tree, clock gating, tie cells and scan order, three
   trials at the clock tree stage, the first run at 0fe31e0 and release 1.1's
-  run of record at a48a36a (``2026-12-25-power-recovery.rst``)
-* SRAM pin limits and the revisions' timing: causes of the run of record's
+  first run of record at a48a36a (``2026-12-25-power-recovery.rst``)
+* SRAM pin limits and the revisions' timing: causes of the first run of record's
   three misses, the repair stage's own SRAM measures, the ECO round in two
   sessions, and trials from that run's databases
   (``2026-12-25-sram-pins-eco-timing.rst``)
+* Release 1.1: make signoff and make release at b9c1ee7 in one fresh clone,
+  the views, the clock tree and gating reports and the pictures
+  (``2026-12-26-release-1.1.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
-blue with their Metal4 supply bars, and the TopMetal1 straps in orange. The
-routed picture (``iapetus_dfe_routed.png``, from the timing-driven build's repair stage) is
-drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/repair
+blue with their Metal4 supply bars, and the TopMetal1 straps in orange. Both
+pictures are of release 1.1's run of record at b9c1ee7. The routed picture
+(``iapetus_dfe_routed.png``, the base's repair stage) is drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/repair
 PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
 filler cells and the blue Metal4 holds signal wires as well.
