@@ -178,4 +178,5 @@ ea86f36       907 s     at low priority beside the ECO and sign-off runs, timing
 a48a36a       768 s     conditions not noted
 b9c1ee7       807 s     beside the first 15 minutes of a run of ``make signoff``
 a5ba033       692 s     at low priority beside a run of ``make signoff``
+28140c5       654 s     beside a 4-thread OpenROAD session, release 1.1's landing
 ============  ========  ===========================================================

@@ -133,7 +133,7 @@ proof and `signoff run signoff/iapetus_dfe.toml --only
 lock,design,bench,mutants,coverage`; its layout part runs the flow through
 global placement with its constraint, macro and supply checks, `signoff run
 --early` on that placement, and `scripts/check_floorplan.tcl` on a legalized
-copy. From a fresh clone of a5ba033 with an empty `HOME`, CI passed in 692 s,
+copy. From a fresh clone of 28140c5 with an empty `HOME`, CI passed in 654 s,
 within the aim of 20 minutes; `runs/history.rst` lists every CI time.
 
 The RTL is frozen at ff431e7, the last commit that changed `rtl/`; a later
