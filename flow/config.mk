@@ -101,6 +101,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.83
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+# Useful skew at the clock gates (flow/scripts/gate_skew.tcl): a gate whose registers miss GATE_SKEW_TARGET ns of
+# setup on the built tree, while the paths that they launch keep GATE_SKEW_MARGIN ns, gets a delay cell in front
+# of its clock pin. Empty, as here and in release 1.1, leaves the step out. Its trial from release 1.1's
+# placement took 0.45 and 0.45 (runs/2026-12-26-gate-skew-trial.rst); no run of record has been made with it.
+export GATE_SKEW_TARGET =
+export GATE_SKEW_MARGIN = 0.45
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -12,3 +12,10 @@ export REPAIR_SRAM_CAP_RATIO = 0.9
 # An SRAM input over this share of the slow view's 0.5952 ns slew limit, on a net that an ECO round changed,
 # gets its driver sized up in the round (eco_routed.tcl). The eco1 round of a48a36a left one at 0.603 ns.
 export REPAIR_SRAM_SLEW_RATIO = 0.9
+
+# Hold margin of the repair stage: 0.05 ns, the tree stage's HOLD_SLACK_MARGIN, in release 1.1. With it the
+# stage held scan_in[11] into a_write_data_q[30] at 0.047 ns on its own extraction, and sign-off read 0.032 ns
+# at the fast corner (run of record at b9c1ee7): 15 ps lie between the two extractions on the block's shortest
+# paths, and sign-off read 82 endpoints under 0.07 ns. The trial of runs/2026-12-26-gate-skew-trial.rst took
+# 0.07.
+export REPAIR_HOLD_MARGIN = 0.05

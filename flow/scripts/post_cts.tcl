@@ -7,6 +7,18 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
+# Useful skew where a clock gate's branch runs ahead of the registers that launch into it, when GATE_SKEW_TARGET
+# is set. It moves the registers' mean arrival, so it comes before the SRAM tap and the port budgets, which
+# count from that mean.
+if {[info exists ::env(GATE_SKEW_TARGET)] && $::env(GATE_SKEW_TARGET) ne ""} {
+    estimate_parasitics -placement
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    source $::env(FLOW_DIR)/scripts/gate_skew.tcl
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+
 # SRAM clock pins on an early tap (design review R9)
 source $::env(FLOW_DIR)/scripts/macro_clock_tap.tcl
 

@@ -202,7 +202,7 @@ repair_progress "after setup repair, from [format %.3f $setup_slack] ns"
 # Repair hold with the test inputs free
 set hold_slack [worst_slack -min]
 if {$::env(REPAIR_PASS) == 1 || $hold_slack < 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 }
 repair_progress "after hold repair, from [format %.3f $hold_slack] ns"
 report_worst_slack -min
