@@ -37,6 +37,9 @@ the RTL, ports, outline and register map are those of release 1.0, which is
 superseded.
 
 Every figure below comes from that run at b9c1ee7 unless it names another.
+The head's flow differs from b9c1ee7's by two steps that are switched off
+(Open, below) and by the tree stage's input list; `make signoff` has not been
+run at the head.
 Release 1.0's come from `make signoff` at 024a265 and `make release` at
 149ed11 in one clone (`runs/2026-12-25-release.rst`).
 
@@ -159,9 +162,13 @@ comparison judges each new netlist against the frozen RTL.
 ## Open
 
 - The base's setup (+0.103 ns) and hold (+0.032 ns) are met but below release
-  1.0's (+0.395 and +0.051 ns). Read, not mended: the RTL-gated accumulator
-  branch arrives 0.36 ns ahead of the lane registers that feed it, and hold
-  drifts 15 ps between the repair stage's extraction and sign-off's.
+  1.0's (+0.395 and +0.051 ns). Causes read: the accumulators' and change
+  buffer's gated branches run ahead of the registers that launch into them,
+  and hold drifts 15 ps between the repair stage's extraction and sign-off's.
+  The flow holds a fix for each, useful skew at the clock gates and a hold
+  margin of the repair stage's own, switched off (`GATE_SKEW_TARGET` empty,
+  `REPAIR_HOLD_MARGIN` 0.05) because no run of record has been made with
+  them; their trial is in `runs/2026-12-26-gate-skew-trial.rst`.
 - `eco1` puts 15 existing flip-flops behind useful-skew delay cells of their
   own on their leaves; its `[frozen]` table excepts them by name.
 - The kit's extra DRC rules are not run, as a release of over 10,000 cells
