@@ -179,4 +179,5 @@ a48a36a       768 s     conditions not noted
 b9c1ee7       807 s     beside the first 15 minutes of a run of ``make signoff``
 a5ba033       692 s     at low priority beside a run of ``make signoff``
 28140c5       654 s     beside a 4-thread OpenROAD session, release 1.1's landing
+4632a91       1,189 s   at the lowest priority beside a 12-thread detailed routing
 ============  ========  ===========================================================
