@@ -103,9 +103,11 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 # Useful skew at the clock gates (flow/scripts/gate_skew.tcl): a gate whose registers miss GATE_SKEW_TARGET ns of
 # setup on the built tree, while the paths that they launch keep GATE_SKEW_MARGIN ns, gets a delay cell in front
-# of its clock pin. Empty, as here and in release 1.1, leaves the step out. Its trial from release 1.1's
-# placement took 0.45 and 0.45 (runs/2026-12-26-gate-skew-trial.rst); no run of record has been made with it.
-export GATE_SKEW_TARGET =
+# of its clock pin; empty leaves the step out, as in release 1.1. 0.45 ns sits 0.05 ns above release 1.0's
+# sign-off setup (+0.395 ns) for the difference between placement parasitics and sign-off's; at the tree stage
+# of the trial from release 1.1's placement it took the endpoints under 0.4 ns from 463 to 164 for 0.6 mW of
+# estimated power (runs/2026-12-26-gate-skew-trial.rst).
+export GATE_SKEW_TARGET = 0.45
 export GATE_SKEW_MARGIN = 0.45
 
 # Routing

@@ -13,9 +13,15 @@ export REPAIR_SRAM_CAP_RATIO = 0.9
 # gets its driver sized up in the round (eco_routed.tcl). The eco1 round of a48a36a left one at 0.603 ns.
 export REPAIR_SRAM_SLEW_RATIO = 0.9
 
-# Hold margin of the repair stage: 0.05 ns, the tree stage's HOLD_SLACK_MARGIN, in release 1.1. With it the
-# stage held scan_in[11] into a_write_data_q[30] at 0.047 ns on its own extraction, and sign-off read 0.032 ns
-# at the fast corner (run of record at b9c1ee7): 15 ps lie between the two extractions on the block's shortest
-# paths, and sign-off read 82 endpoints under 0.07 ns. The trial of runs/2026-12-26-gate-skew-trial.rst took
-# 0.07.
-export REPAIR_HOLD_MARGIN = 0.05
+# Setup margin of the repair stage. Release 1.1's stage repaired setup to 0.1 ns; its routed database read
+# +0.11 ns before repair and sign-off read +0.103 ns at the slow corner (run of record at b9c1ee7), against
+# release 1.0's +0.395 ns: no path was taken further than the margin. 0.45 ns is the tree stage's gate skew
+# target (config.mk), 0.05 ns above release 1.0's figure for the difference between this stage's extraction and
+# sign-off's.
+export REPAIR_SETUP_MARGIN = 0.45
+
+# Hold margin of the repair stage, apart from the tree stage's HOLD_SLACK_MARGIN (0.05 ns). With 0.05 ns here,
+# release 1.1's stage held scan_in[11] into a_write_data_q[30] at 0.047 ns on its own extraction and sign-off
+# read 0.032 ns at the fast corner (run of record at b9c1ee7): 15 ps lie between the two extractions on the
+# block's shortest paths, and sign-off read 82 endpoints under 0.07 ns. 0.07 ns takes those 20 ps as well.
+export REPAIR_HOLD_MARGIN = 0.07

@@ -193,7 +193,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set setup_slack [worst_slack -max]
 if {$::env(REPAIR_PASS) == 1 || $setup_slack < 0} {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
