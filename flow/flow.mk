@@ -26,7 +26,7 @@ FLOW_PLACE_INPUTS = $(FLOW_SCRIPTS)/post_global_place.tcl $(FLOW_SCRIPTS)/post_d
     $(FLOW_SCRIPTS)/tie_share.tcl
 FLOW_CTS_INPUTS = $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/macro_clock_tap.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl \
     $(FLOW_SCRIPTS)/scan_hold.tcl $(FLOW_SCRIPTS)/rebuffer_chains.tcl $(FLOW_SCRIPTS)/gate_skew.tcl \
-    $(FLOW_SCRIPTS)/useful_skew.tcl
+    $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/port_registers.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/global_route_layers.tcl \
     $(FLOW_SCRIPTS)/macro_diodes.tcl $(FLOW_SCRIPTS)/post_global_route.tcl
 FLOW_FINAL_INPUTS =

@@ -10,7 +10,8 @@
 # keeps the first whose score, the worse of the registers' setup slack and their launched paths' slack less the
 # margin, reaches the target (else the best), and takes the cell out again if none gains. The whole gated
 # branch moves together, so paths between its registers keep their skew. Hold into the branch is repaired
-# after this, by the scan hold step and hold repair.
+# after this, by the scan hold step and hold repair. A gate that clocks a register on a port path
+# (port_registers.tcl) is left, since sign-off holds those registers within 0.5 ns of the registers' mean arrival.
 #
 # Sourced by post_cts.tcl with scan_en and test_mode held at 0, on the built tree before the SRAM clock tap,
 # whose lead and the port budgets count from the registers' mean arrival that this moves.
@@ -93,6 +94,8 @@ proc ::gate_skew::run {} {
 
     set block [ord::get_db_block]
     set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+    set ports [::port_registers]
+    utl::info FLW 954 "Gate skew: [dict size $ports] registers on port paths."
     set short 0
     foreach gate $gates {
         set gate_name [get_full_name $gate]
@@ -104,6 +107,16 @@ proc ::gate_skew::run {} {
         }
         set insts [registers $gclk]
         if {[llength $insts] == 0} {
+            continue
+        }
+        set on_ports 0
+        foreach inst $insts {
+            if {[dict exists $ports [get_full_name $inst]]} {
+                incr on_ports
+            }
+        }
+        if {$on_ports > 0} {
+            utl::info FLW 955 "Gate skew: $gate_name: $on_ports of [llength $insts] registers on port paths, left."
             continue
         }
         lassign [slacks $insts] capture launch

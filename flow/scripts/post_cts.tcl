@@ -7,6 +7,13 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
+# Take the scan chains leaf by leaf, before the useful skew: the reorder chooses each chain's last register,
+# which drives scan_out and so is a register on a port path, which the useful skew must know
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+
+# Registers on port paths, which the useful skew below leaves on their leaves
+source $::env(FLOW_DIR)/scripts/port_registers.tcl
+
 # Useful skew where a clock gate's branch runs ahead of the registers that launch into it, when GATE_SKEW_TARGET
 # is set. It moves the registers' mean arrival, so it comes before the SRAM tap and the port budgets, which
 # count from that mean.
@@ -31,17 +38,14 @@ estimate_parasitics -placement
 # period, which belong to the shift mode's 40 ns.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 100 -setup_margin 0.05 -verbose
+repair_timing -setup -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 source $::env(FLOW_DIR)/scripts/rebuffer_chains.tcl
-repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering -verbose
+repair_timing -setup -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffering -verbose
 
 # Useful skew where a capture leaf runs ahead of the launch leaf
 source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-
-# Take the scan chains leaf by leaf
-source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 
 # Scan inputs first, each with a delay cell of its own
 source $::env(FLOW_DIR)/scripts/scan_hold.tcl
@@ -54,7 +58,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_wns
-repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering -verbose
+repair_timing -setup -repair_tns 100 -setup_margin $::env(CTS_SETUP_MARGIN) -skip_buffering -verbose
 source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

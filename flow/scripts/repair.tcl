@@ -185,15 +185,17 @@ if {$::env(REPAIR_PASS) == 1} {
     repair_report "after repair_design"
 }
 
-# Repair setup in the functional mode
-# scan_en and test_mode are held low, since their fan-out belongs to the shift mode's 40 ns. The second pass
-# repairs only what its extraction misses: on the first pass's database repair_timing stopped (RSZ-0074, a
-# global route to 1 of 4 pins) on a net that met its timing.
+# Repair setup in the functional mode, by sizing cells up only
+# scan_en and test_mode are held low, since their fan-out belongs to the shift mode's 40 ns. A move that
+# reconnects a net (a pin swap, a buffer, a clone) leaves that net without the extraction's parasitics, so the
+# resizer judged it with no wire: at fd1520e the first pass took the worst path from +0.041 to +0.358 ns with 37
+# cells sized and 145 pins swapped, and the routed result read +0.041 ns again. A sized cell keeps its nets'
+# parasitics. Both passes repair to the margin, each on its own extraction.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set setup_slack [worst_slack -max]
-if {$::env(REPAIR_PASS) == 1 || $setup_slack < 0} {
-    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -verbose
+if {$setup_slack < $::env(REPAIR_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -sequence sizeup -verbose
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

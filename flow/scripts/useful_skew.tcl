@@ -11,8 +11,8 @@
 
 namespace eval ::useful_skew {
     variable cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-    variable target 0.05
-    variable margin 0.05
+    variable target $::env(USEFUL_SKEW_TARGET)
+    variable margin $::env(USEFUL_SKEW_MARGIN)
     variable max_endpoints 400
     variable slew_limit 0.45
     variable count
@@ -75,7 +75,9 @@ proc ::useful_skew::run {} {
     variable slew_limit
     variable count
 
-    # Flip-flops whose data input misses the target, grouped by the clock net that reaches them
+    # Flip-flops whose data input misses the target, grouped by the clock net that reaches them; registers on
+    # port paths stay on their leaves (gate_skew.tcl)
+    set ports [::port_registers]
     set groups [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count $max_endpoints -endpoint_path_count 1 \
                       -slack_max $target] {
@@ -86,6 +88,9 @@ proc ::useful_skew::run {} {
         set inst [get_cells -of_objects $pin]
         set master [get_property [get_lib_cells -of_objects $inst] name]
         if {![string match sg13g2_sdf* $master] || [get_property $pin lib_pin_name] ni {D SCD}} {
+            continue
+        }
+        if {[dict exists $ports [get_full_name $inst]]} {
             continue
         }
         set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
