@@ -113,9 +113,9 @@ export GATE_SKEW_MARGIN = 0.45
 # (useful_skew.tcl). Release 1.1 took 0.05 ns for all three, and its base came out of the tree stage with 463
 # endpoints under 0.4 ns; the repair stage after routing can only size cells, which took the worst path of
 # fd1520e's routed base from +0.041 to +0.056 ns, so the margin is made here. With 0.45 ns and the gate skew, the
-# trial of runs/2026-12-26-timing-margin.rst left 39 endpoints under 0.4 ns at this stage, for 0.8 mW of
-# estimated power over release 1.1's tree stage. Neither the gate skew nor the useful skew moves a register on a
-# port path (port_registers.tcl).
+# second trial of runs/2026-12-26-timing-margin.rst left no endpoint under 0.4 ns at this stage (463 in release
+# 1.1's). The per-leaf useful skew leaves the registers on port paths on their leaves, and the gate skew moves
+# them no further than 0.4 ns after the registers' mean arrival (port_registers.tcl, gate_skew.tcl).
 export CTS_SETUP_MARGIN = 0.45
 export USEFUL_SKEW_TARGET = 0.45
 export USEFUL_SKEW_MARGIN = 0.45

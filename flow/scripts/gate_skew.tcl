@@ -11,7 +11,9 @@
 # margin, reaches the target (else the best), and takes the cell out again if none gains. The whole gated
 # branch moves together, so paths between its registers keep their skew. Hold into the branch is repaired
 # after this, by the scan hold step and hold repair. A gate that clocks a register on a port path
-# (port_registers.tcl) is left, since sign-off holds those registers within 0.5 ns of the registers' mean arrival.
+# (port_registers.tcl) keeps the cell only while that register takes the clock at most port_budget after the
+# registers' mean arrival before the step: sign-off holds those registers within 0.5 ns of the mean, and the
+# step's first form, which did not know them, put four chain-end accumulator bits 0.634 ns after it (fd1520e).
 #
 # Sourced by post_cts.tcl with scan_en and test_mode held at 0, on the built tree before the SRAM clock tap,
 # whose lead and the port budgets count from the registers' mean arrival that this moves.
@@ -21,6 +23,9 @@ namespace eval ::gate_skew {
     variable target $::env(GATE_SKEW_TARGET)
     variable margin $::env(GATE_SKEW_MARGIN)
     variable slew_limit 0.45
+    # A register on a port path may take the clock at most this long after the registers' mean arrival before
+    # the step (sign-off allows 0.5 ns, and the mean rises as gates are delayed)
+    variable port_budget 0.4
     variable count 0
     variable inserted {}
 }
@@ -84,6 +89,43 @@ proc ::gate_skew::clock_slew {insts} {
     return $worst
 }
 
+# Mean clock arrival (latest, over the loaded corners) at the clock pins of the registers of clk
+proc ::gate_skew::mean_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [get_cells -of_objects $pin]
+        if {![string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $inst] name]]} {
+            continue
+        }
+        if {[get_full_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "gate-skew: no register clock arrival"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Latest clock arrival of the given clock pins after the mean (-1e9 for none)
+proc ::gate_skew::port_offset {pins mean} {
+    set worst -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && $arrival - $mean > $worst} {
+            set worst [expr {$arrival - $mean}]
+        }
+    }
+    return $worst
+}
+
 proc ::gate_skew::run {} {
     variable cells
     variable target
@@ -95,7 +137,9 @@ proc ::gate_skew::run {} {
     set block [ord::get_db_block]
     set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
     set ports [::port_registers]
-    utl::info FLW 954 "Gate skew: [dict size $ports] registers on port paths."
+    set mean [mean_arrival]
+    utl::info FLW 954 "Gate skew: [dict size $ports] registers on port paths, registers' mean clock arrival\
+        [format %.3f $mean] ns."
     set short 0
     foreach gate $gates {
         set gate_name [get_full_name $gate]
@@ -109,15 +153,11 @@ proc ::gate_skew::run {} {
         if {[llength $insts] == 0} {
             continue
         }
-        set on_ports 0
+        set port_pins {}
         foreach inst $insts {
             if {[dict exists $ports [get_full_name $inst]]} {
-                incr on_ports
+                lappend port_pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
             }
-        }
-        if {$on_ports > 0} {
-            utl::info FLW 955 "Gate skew: $gate_name: $on_ports of [llength $insts] registers on port paths, left."
-            continue
         }
         lassign [slacks $insts] capture launch
         if {$capture >= $target} {
@@ -143,6 +183,9 @@ proc ::gate_skew::run {} {
         foreach cell $cells {
             replace_cell [get_cells $driver] [lindex [get_lib_cells $cell] 0]
             set score [score $insts]
+            if {[port_offset $port_pins $mean] > $::gate_skew::port_budget} {
+                continue
+            }
             if {[clock_slew $insts] <= $slew_limit && $score > $best_score + 0.005} {
                 set best_cell $cell
                 set best_score $score
