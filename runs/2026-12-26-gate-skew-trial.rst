@@ -8,9 +8,9 @@ This record reads the paths behind both figures, gives the changes made for
 their causes, and the trial that judged them. The trial is not a run of
 record: it ran in a worktree (branch point 28140c5) whose ``build/`` was seeded
 with the run of record's synthesis, floorplan and placement (the same to the
-byte, since no input of those stages changed), on 12 threads. The flow at the
-head carries the changes switched off (``GATE_SKEW_TARGET`` empty,
-``REPAIR_HOLD_MARGIN`` 0.05), so the head still builds release 1.1.
+byte, since no input of those stages changed), on 12 threads. The changes were
+first committed switched off (``GATE_SKEW_TARGET`` empty,
+``REPAIR_HOLD_MARGIN`` 0.05 ns) and switched on at fd1520e.
 
 Causes
 ------
@@ -115,5 +115,26 @@ cts-power``. The new worst setup endpoint, ``previous_q[0]`` into
 Routing and repair
 ------------------
 
-Routing of the trial's tree stage was started at 04:53 UTC; its figures are
-not in this commit.
+The trial's tree stage was routed in the same worktree on 12 threads, with
+``REPAIR_HOLD_MARGIN`` 0.07 ns; routing started at 04:53 UTC and the final
+stage ended at 05:53:
+
+================================================================  =============  =================
+Figure                                                            Run of record  Trial
+================================================================  =============  =================
+setup after global route repair (own estimate)                    -0.633 ns      -0.625 ns
+endpoints violating setup after global route repair               246            81
+repair stage, first pass, setup before repair (functional mode)   +0.11 ns       +0.04 ns
+repair stage, first pass, hold before repair                      -0.08 ns       -0.10 ns
+================================================================  =============  =================
+
+The machine was shut down while the repair stage ran, and the trial's
+databases were lost with it, so its final figures were not read. What it
+showed: the gated branches no longer hold the worst setup paths, but the
+repair stage's setup margin of 0.1 ns, not the paths, sets the base's setup
+figure. Release 1.1's routed base read +0.11 ns before repair, so its stage
+left setup alone and sign-off read +0.103 ns; the trial read +0.04 ns and its
+stage would have repaired to 0.1 ns. A base at release 1.0's +0.395 ns needs
+the stage to repair to a margin above it. The next step was therefore a run
+of record with the gate skew on, the repair stage's setup margin at 0.45 ns
+(``REPAIR_SETUP_MARGIN``) and its hold margin at 0.07 ns.

@@ -153,6 +153,19 @@ Release 1.1 recovered the power at the workload under the new power goal of
   one fresh clone gave SIGNOFF PASS for the base, ``eco1`` and ``eco2``,
   with the release bars (``2026-12-26-release-1.1.rst``).
 
+After release 1.1: setup and hold margin
+----------------------------------------
+
+- Causes of the base's setup and hold below release 1.0's read, and useful
+  skew at the clock gates judged at the tree stage
+  (``2026-12-26-gate-skew-trial.rst``).
+- ``make signoff`` at fd1520e, with that step on and the repair stage's
+  margins raised, failed sign-off's port skew on all three variants at four
+  chain-end accumulator bits, and read +0.041 ns of setup; the gate skew and
+  the per-leaf useful skew now leave registers on port paths alone, and the
+  margin is made at the tree stage (37fc1ce,
+  ``2026-12-26-timing-margin.rst``). Not yet through a run of record.
+
 CI run time
 -----------
 
@@ -180,4 +193,7 @@ b9c1ee7       807 s     beside the first 15 minutes of a run of ``make signoff``
 a5ba033       692 s     at low priority beside a run of ``make signoff``
 28140c5       654 s     beside a 4-thread OpenROAD session, release 1.1's landing
 4632a91       1,189 s   at the lowest priority beside a 12-thread detailed routing
+fd1520e       672 s     on a new machine, at the lowest priority beside a 12-thread
+                        detailed routing
+e5fe013       629 s     at the lowest priority beside a 12-thread global routing
 ============  ========  ===========================================================

@@ -121,6 +121,11 @@ The runs that decided something have a record of their own:
 * Release 1.1: make signoff and make release at b9c1ee7 in one fresh clone,
   the views, the clock tree and gating reports and the pictures
   (``2026-12-26-release-1.1.rst``)
+* Useful skew at the clock gates: causes of the base's setup and hold, and a
+  trial at the clock tree stage (``2026-12-26-gate-skew-trial.rst``)
+* Setup and hold margin: make signoff at fd1520e with the gate skew on, its
+  port skew failure, the repair stage's limits, and the tree stage trial of
+  the head's flow (``2026-12-26-timing-margin.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

@@ -37,9 +37,11 @@ the RTL, ports, outline and register map are those of release 1.0, which is
 superseded.
 
 Every figure below comes from that run at b9c1ee7 unless it names another.
-The head's flow differs from b9c1ee7's by two steps that are switched off
-(Open, below) and by the tree stage's input list; `make signoff` has not been
-run at the head.
+**The head does not build release 1.1.** Its flow makes more setup margin at
+the clock tree stage (Open, below) and has not been through `make signoff`;
+the last `make signoff`, at fd1520e, failed on all three variants
+(`runs/2026-12-26-timing-margin.rst`). To rebuild release 1.1, check out
+b9c1ee7 and follow *Rebuilding and checking* there.
 Release 1.0's come from `make signoff` at 024a265 and `make release` at
 149ed11 in one clone (`runs/2026-12-25-release.rst`).
 
@@ -136,7 +138,7 @@ proof and `signoff run signoff/iapetus_dfe.toml --only
 lock,design,bench,mutants,coverage`; its layout part runs the flow through
 global placement with its constraint, macro and supply checks, `signoff run
 --early` on that placement, and `scripts/check_floorplan.tcl` on a legalized
-copy. From a fresh clone of 28140c5 with an empty `HOME`, CI passed in 654 s,
+copy. From a fresh clone of e5fe013 with an empty `HOME`, CI passed in 629 s,
 within the aim of 20 minutes; `runs/history.rst` lists every CI time.
 
 The RTL is frozen at ff431e7, the last commit that changed `rtl/`; a later
@@ -162,13 +164,26 @@ comparison judges each new netlist against the frozen RTL.
 ## Open
 
 - The base's setup (+0.103 ns) and hold (+0.032 ns) are met but below release
-  1.0's (+0.395 and +0.051 ns). Causes read: the accumulators' and change
-  buffer's gated branches run ahead of the registers that launch into them,
-  and hold drifts 15 ps between the repair stage's extraction and sign-off's.
-  The flow holds a fix for each, useful skew at the clock gates and a hold
-  margin of the repair stage's own, switched off (`GATE_SKEW_TARGET` empty,
-  `REPAIR_HOLD_MARGIN` 0.05) because no run of record has been made with
-  them; their trial is in `runs/2026-12-26-gate-skew-trial.rst`.
+  1.0's (+0.395 and +0.051 ns). Causes read: the gated accumulators and
+  change buffers run ahead of the registers that launch into them, the
+  scaler's ungated leaves leave 0.3 ns of skew on 7.5 ns of ripple logic, the
+  tree stage repaired setup only to 0.05 ns, the repair stage after routing
+  cannot add margin (its reconnecting moves showed gains that routing did not
+  keep, and sizing alone gained 15 ps), and hold drifts 15 ps between the
+  repair stage's extraction and sign-off's. `make signoff` at fd1520e, with
+  useful skew at the clock gates on, read +0.041 and +0.067 ns and failed
+  sign-off's port skew (0.634 ns for 0.5) at four chain-end accumulator bits
+  on all three variants. The head keeps registers on port paths within 0.4 ns
+  of the registers' mean clock arrival and makes the margin at the tree stage
+  (0.45 ns for its repairs and the per-leaf useful skew). Its trial from
+  fd1520e's placement left no setup endpoint under 0.4 ns at the tree stage
+  (463 in release 1.1) for an estimate of 76.0 mW. Routed, before the repair
+  stage, sign-off read setup +0.419 ns at the slow corner and passed its
+  clock checks (port skew 0.326 ns; clock slew 121 ps for 150); hold
+  (-0.090 ns there) is the repair stage's, which read +0.455 and +0.057 ns on
+  its own extraction afterwards. Sign-off has not read the repaired database,
+  and the head needs a run of record and a release
+  (`runs/2026-12-26-timing-margin.rst`).
 - `eco1` puts 15 existing flip-flops behind useful-skew delay cells of their
   own on their leaves; its `[frozen]` table excepts them by name.
 - The kit's extra DRC rules are not run, as a release of over 10,000 cells
