@@ -247,11 +247,27 @@ smaller than release 1.1's.
 The repair stage's first pass, routed and extracted again, read on its own
 check (``repair/6_repair1_check.rpt``, the stage's extraction scaled to the
 corners): setup +0.455 ns, hold +0.057 ns, no pin over its slew or
-capacitance limit and no SRAM output over 0.9 of its limit. Its second pass
-was running when this record was written, and sign-off has not read the
-repaired database: the hold figure at sign-off has been 10 to 15 ps under
-the stage's own on this block, so it may come out near release 1.0's
-+0.051 ns, and it is not known yet.
+capacitance limit and no SRAM output over 0.9 of its limit; the second
+pass had nothing to repair, and the stage took 1,597 s. Sign-off then read
+the repaired database (``signoff run signoff/iapetus_dfe.toml --only
+slack,clocks,electrical --out build/signoff/trial_repair``; ``SIGNOFF
+PARTIAL``, 3 checks run, 3 passed):
+
+========================================  ====================================
+Figure (sign-off, repaired)                Second trial
+========================================  ====================================
+setup, func, slow / typical / fast         +0.455 / +1.427 / +1.889 ns
+hold, fast, shift / func                   +0.058 / +0.068 ns
+hold, typical / slow (func)                +0.114 / +0.191 ns
+port skew, func, slow (at most 0.5)        0.324 ns
+clock-pin slew, typical (at most 150)      121.0 ps
+``slack``, ``clocks``, ``electrical``      PASS (42, 16 and 19 items)
+========================================  ====================================
+
+Both figures are above release 1.0's (+0.395 and +0.051 ns) and release
+1.1's (+0.103 and +0.032 ns). The other checks (power, routing, DRC, LVS,
+equivalence, the bench and the rest) were not run on the trial, and the ECO
+rounds were not run on it.
 
 What is open
 ------------
@@ -259,8 +275,9 @@ What is open
 - The head's flow (e5fe013) has not been through ``make signoff`` or a
   release; its figures above are a trial's, from fd1520e's placement, not a
   run of record.
-- Hold after the repair stage: +0.057 ns on the stage's own extraction,
-  against a margin of 0.07 ns; sign-off's figure is not read.
+- Hold after the repair stage: +0.058 ns at sign-off, against the stage's
+  margin of 0.07 ns; the stage's hold buffers are judged without wires when
+  it places them.
 - The clock-pin slew at the useful-skew cells (121 ps for 150) and the
   power (76.0 mW estimated at the tree stage, against 85 mW) have room, but
   less than release 1.1's.

@@ -180,9 +180,10 @@ comparison judges each new netlist against the frozen RTL.
   (463 in release 1.1) for an estimate of 76.0 mW. Routed, before the repair
   stage, sign-off read setup +0.419 ns at the slow corner and passed its
   clock checks (port skew 0.326 ns; clock slew 121 ps for 150); hold
-  (-0.090 ns there) is the repair stage's, which read +0.455 and +0.057 ns on
-  its own extraction afterwards. Sign-off has not read the repaired database,
-  and the head needs a run of record and a release
+  (-0.090 ns there) is the repair stage's. On the repaired trial database,
+  sign-off's slack, clock and electrical checks passed with setup +0.455 ns
+  and hold +0.058 ns; its other checks and the ECO rounds were not run on it.
+  The head needs a run of record and a release
   (`runs/2026-12-26-timing-margin.rst`).
 - `eco1` puts 15 existing flip-flops behind useful-skew delay cells of their
   own on their leaves; its `[frozen]` table excepts them by name.
