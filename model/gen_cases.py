@@ -46,10 +46,15 @@ def workload():
     for index in range(3):
         taps = frames.random_taps(rng, 8, max_delay=20, max_doppler=8)
         taps[0] = (taps[0][0], -1) + taps[0][2:]
+        shortest = taps[0]
         rng.shuffle(taps)
+        # Put every tap of frame 0 at delay 0, the Doppler -1 tap last
+        if index == 0:
+            taps = [(0,) + tap[1:] for tap in taps if tap is not shortest] + [(0,) + shortest[1:]]
         specs.append(FrameSpec(seed=1000 + index, taps=taps, noise_rms=0.15))
     return Case("workload", Config(soft=True, qam16=True, two_sweep_max=TWO_SWEEP_MAX), specs,
-                "sustained 8-tap 16-QAM soft frames, one sweep at the one-lane limit, Doppler -1 on the smallest delay")
+                "sustained 8-tap 16-QAM soft frames, one sweep at the one-lane limit, Doppler -1 on the smallest delay; "
+                "frame 0 has every tap at delay 0, so every tap is inside every row")
 
 
 def qam4_hard_1tap():

@@ -102,7 +102,7 @@ module dfe_frame_loader (
             s_axis_sample_tready <= ~frame_ready_next & ~copying_next;
             frame_complete <= frame_ready_next & ~frame_ready;
             frame_error_pulse <= s_axis_sample_tvalid & s_axis_sample_tready & ~dropping & (s_axis_sample_tlast ^ last_sample);
-            overrun_pulse <= s_axis_sample_tvalid & frame_ready & detect_busy;
+            overrun_pulse <= s_axis_sample_tvalid & frame_ready & detect_busy & ~copy_start;
         end
     end
 

@@ -332,6 +332,10 @@ module dfe_sequencer #(
         || (cancel_state == CANCEL_SLOT && cancel_index == tap_total - 4'd1);
     assign commit_busy = commit_count != 0 || row_commit;
 
+    logic output_hold;
+
+    assign output_hold = combine_first_slot && lane_last_sweep && (commit_busy ? !next_buffer_free : !buffer_free);
+
     // decide whether the next slot may start in the coming cycle
     always_comb begin
         combine_start = 1'b1;
@@ -342,7 +346,7 @@ module dfe_sequencer #(
             combine_start = 1'b0;
         end
         // While the previous row still commits, the next row fills the other buffer
-        if (combine_first_slot && lane_last_sweep && (commit_busy ? !next_buffer_free : !buffer_free)) begin
+        if (output_hold) begin
             combine_start = 1'b0;
         end
     end
@@ -599,8 +603,10 @@ module dfe_sequencer #(
     logic [9:0] row_cycles;
     logic       row_held;
     logic       row_end;
+    logic       combine_waiting;
 
     assign row_end = combine_end && combine_last_slot;
+    assign combine_waiting = combine_state == COMBINE_LOAD || combine_state == COMBINE_WAIT;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -613,7 +619,7 @@ module dfe_sequencer #(
             end else if (row_cycles != 10'h3ff) begin
                 row_cycles <= row_cycles + 10'd1;
             end
-            if (frame_state != FRAME_RUN || (lane_last_sweep && !buffer_free) || (take_now && take_row == 0)) begin
+            if (frame_state != FRAME_RUN || (combine_waiting && output_hold) || (take_now && take_row == 0)) begin
                 row_held <= 1'b1;
             end
         end
