@@ -140,7 +140,8 @@ frame is dropped and ``STATUS.FRAME_ERROR`` is set. If sample 2,047 arrives
 without ``tlast``, the frame is dropped, ``STATUS.FRAME_ERROR`` is set, and the
 loader drops samples up to and including the next ``tlast``. After a core reset,
 power-up included, the loader also drops samples up to and including the next
-``tlast``, because it cannot know where the stream stands. A front end that
+``tlast``, because it cannot know where the stream stands. Samples dropped
+this way, and the ``tlast`` that ends them, set no flag. A front end that
 starts at a frame boundary after the reset can send one sample with ``tlast``
 high first, so that no frame is lost.
 
@@ -176,7 +177,8 @@ Tap list
 
 A list is one to 12 tap words, the last with ``tlast`` high. Words beyond the
 twelfth are dropped, the first 12 are kept, and ``STATUS.LIST_TOO_LONG`` is set.
-Taps of equal delay may come in any order, and taps may repeat.
+A list that the port drops sets only ``STATUS.LIST_DROPPED``, however long it
+is. Taps of equal delay may come in any order, and taps may repeat.
 
 A list follows its frame. It belongs to the oldest complete frame that has no
 list. ``s_axis_tap_tready`` stays low until such a frame exists, so a list that
@@ -188,8 +190,7 @@ the tap port takes and drops lists, setting ``STATUS.LIST_DROPPED``, until the
 next frame that the loader keeps is complete. A list whose first word is taken
 in a later cycle than that frame's last sample belongs to that frame. The list
 of the cut or dropped frame is dropped this way, provided that it starts before
-the next frame is complete. If a kept frame still waits for its list when a
-frame is dropped, that list is kept and the next one is dropped.
+the next frame is complete.
 
 Frame start and sweeps
 ----------------------
@@ -206,6 +207,8 @@ At the start, the detector samples ``CTRL.SOFT``, ``CTRL.QAM16``,
 ``FRAME_CFG.GUARD`` and ``SWEEP_CFG.TWO_SWEEP_MAX``. A write to these registers
 takes effect at the next frame start. The frame is copied into the residual
 banks in 512 cycles, after which the receive buffer takes the next frame.
+The copy begins at most 16 cycles after the last of the four conditions is
+met, where a list counts as held from the handshake of its last word.
 
 With ``P`` taps, the frame gets two sweeps when ``P`` is at most
 ``SWEEP_CFG.TWO_SWEEP_MAX`` and one sweep otherwise. A sweep visits rows 0 to
@@ -232,9 +235,9 @@ between rows. Two row buffers let the detector start a row while the previous
 row is still leaving. The decoder may hold ``tready`` low for any time.
 
 The throughput with ``tready`` always high is 17P + 12 cycles a row at two lanes
-(33P + 12 at one lane) for P taps. An 8-tap frame at two sweeps leaves its last
-soft symbol at most 19,999 cycles after its last sample was taken, when the
-detector was idle before.
+(33P + 12 at one lane), with P the number of taps in the frame's list. An 8-tap
+frame at two sweeps leaves its last soft symbol at most 19,999 cycles after its
+last sample was taken, when the detector was idle before.
 
 Registers
 ---------
@@ -265,15 +268,15 @@ without error.
    * - 0x00C
      - STATUS
      - read, write 1 to clear
-     - [0] BUSY (read only), [1] LIST_DROPPED, [2] OVERRUN, [3] FRAME_ERROR, [4] LIST_TOO_LONG, [8] SATURATED in revision ``eco2``, reserved and read as 0 before it
+     - [0] BUSY (read only), [1] LIST_DROPPED, [2] OVERRUN, [3] FRAME_ERROR, [4] LIST_TOO_LONG, [8] SATURATED in revision ``eco2``, reserved and read as 0 before it; reset 0
    * - 0x010
      - FRAME_COUNT
      - read only
-     - [15:0] frames finished since reset, wrapping
+     - [15:0] frames finished since reset, wrapping; reset 0
    * - 0x014
      - FRAME_CYCLES
      - read only
-     - [15:0] cycles of the last finished frame, saturating at 65,535
+     - [15:0] cycles of the last finished frame, saturating at 65,535; reset 0
    * - 0x018
      - INFO
      - read only
@@ -290,7 +293,9 @@ domain: ``rst_n`` clears it and ``presetn`` alone leaves it.
 
 ``STATUS.BUSY`` is 1 from a frame's start until its last soft symbol has been
 taken. A frame finishes when its last soft symbol is taken. FRAME_CYCLES counts
-from the start of the frame's copy to that handshake.
+the cycles from the first cycle of the frame's copy to the cycle of that
+handshake, both included. ``s_axis_sample_tready`` rises in the cycle after the
+copy's last cycle.
 
 The phase table is an SRAM. Its contents are not defined after power-up or a
 core reset. Load all 512 entries after every core reset, before you set
@@ -301,10 +306,12 @@ APB transfers
 -------------
 
 The APB slave runs on ``pclk``. Each access crosses into the core clock through
-a four-phase request and acknowledge, so ``pready`` comes several ``pclk``
-cycles after the access phase begins. ``pslverr`` is 0 except for an access
-made while the core domain is in reset. Such an access completes with
-``pslverr`` = 1, reads 0 and has no effect.
+a four-phase request and acknowledge. Counting the first cycle of the access
+phase as cycle 1, ``pready`` is high by cycle 11 for a register access and by
+cycle 17 for a phase-table access during a frame, back-to-back accesses
+included. ``pslverr`` is 0 except for an access made while the core domain is
+in reset. Such an access completes with ``pslverr`` = 1, reads 0 and has no
+effect.
 
 Revisions
 ---------
@@ -341,8 +348,9 @@ Where requests meet
    * - STATUS flag set by the hardware in the cycle in which software clears it
      - The flag stays set. This holds for SATURATED too.
    * - APB read of the phase table during a frame
-     - The read returns the stored word after a short wait, and the frame's
-       output is exact.
+     - The access waits at most 12 core cycles while the coefficient generator
+       reads the table for a row. The read then returns the stored word, and
+       the frame's output is exact.
    * - APB write of the phase table during a frame
      - The write completes and the coefficient reads after it see the new
        value. The frame's output is then not specified.
