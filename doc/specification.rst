@@ -335,10 +335,11 @@ Row overhead and throughput
 The row overhead runs from a row's last combine read to the next row's first
 combine read. It holds the MAC drain, scaling, slicing and enough of the
 cancel's lead that every ``x_new - x_old`` is ready when the cancel needs it,
-and it must not exceed 12 cycles. A row then takes at most ``17P + 12`` cycles
-with two lanes and ``33P + 12`` with one, counted from the previous row's last
-combine read to its own last combine read, which is how the sequencer's
-assertion measures it. Rows held by output back-pressure, or by the hazard
+and it must not exceed 12 cycles. With ``P`` the number of taps in the frame's
+list, a row then takes at most ``17P + 12`` cycles with two lanes and
+``33P + 12`` with one, counted from the previous row's last combine read to its
+own last combine read, which is how the sequencer's assertion measures it.
+Rows held by output back-pressure, or by the hazard
 check after the wrap to a new sweep, are not bound by it. A frame costs the 512-cycle copy plus
 its sweeps. The frame period is 205 us, which is 23,575 cycles, and an 8-tap
 frame must leave its last soft symbol within 19,999 cycles (173.9 us) of its
@@ -367,10 +368,11 @@ one of 12 taps for ``GUARD`` below 8. The sample port then holds off the front
 end and ``STATUS.OVERRUN`` is set.
 
 The workload run of the testbench prints the throughput as
-``FIGURE frame_cycles_8tap N``. ``N`` counts from the handshake of a frame's
-last sample to the handshake of its last soft symbol, with the tap list
-offered right after the frame, the output always ready and the detector idle
-before.
+``FIGURE frame_cycles_8tap N``. The measured frame is frame 0 of the workload
+case, whose eight taps all have delay 0, so every tap is inside every row.
+``N`` counts from the handshake of that frame's last sample to the handshake of
+its last soft symbol, with the tap list offered right after the frame, the
+output always ready and the detector idle before.
 
 Frames and tap lists
 --------------------
@@ -380,8 +382,9 @@ frame, the tap table holds its list and the previous frame's detection has
 ended. A tap list follows its frame and belongs to the oldest complete frame
 that has no list. A list offered before such a frame exists is held at the tap
 port, not discarded. Lists are discarded (with ``STATUS.LIST_DROPPED``) only
-after a core reset, until the first frame that the loader keeps after the reset
-is complete, because the list of the frame cut by the reset may still arrive. After a core reset the loader
+after a core reset, and after the loader drops a frame for a ``tlast`` error,
+until the next frame that the loader keeps is complete, because the list of the
+cut or dropped frame may still arrive. After a core reset the loader
 also discards samples up to and including the next ``tlast``. Section "Tap
 list" of the interface document gives the port behaviour.
 
