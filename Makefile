@@ -48,8 +48,8 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
-# Model self-test, the ECO patch prover's self-test, ECO 1's midpoint proof and the function checks of sign-off
-ci-function: model-test eco-patch-test eco-midpoint-proof
+# Model self-test, the ECO patch prover's self-test, ECO 1's midpoint proof, the two-lane bench and the function checks of sign-off
+ci-function: model-test eco-patch-test eco-midpoint-proof bench-two-lanes
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # Flow through global placement, then its checks side by side

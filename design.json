@@ -70,7 +70,9 @@
       "+test=reset_traffic +seed=1",
       "+test=reset_transfer +seed=1",
       "+test=reset_minimum +seed=1",
-      "+test=reset_minimum +seed=2"
+      "+test=reset_minimum +seed=2",
+      "+test=overrun_wait",
+      "+test=row_stall"
     ]
   },
   "spec": "doc/specification.rst",
