@@ -70,9 +70,7 @@
       "+test=reset_traffic +seed=1",
       "+test=reset_transfer +seed=1",
       "+test=reset_minimum +seed=1",
-      "+test=reset_minimum +seed=2",
-      "+test=overrun_wait",
-      "+test=row_stall"
+      "+test=reset_minimum +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
