@@ -1,6 +1,62 @@
 Iapetus-DFE release notes
 =========================
 
+Changes after release 1.1, not yet released
+--------------------------------------------
+
+The head mends two faults of the RTL, measures the throughput on an 8-tap
+frame with every tap inside every row, and builds the base with more timing
+margin. The ports, the outline and the register map are those of release 1.1,
+and the revisions' patches apply unchanged. These changes are not in a
+release: the head's ``make signoff`` failed sign-off's clock checks (below).
+
+What changed
+~~~~~~~~~~~~
+
+- ``STATUS.OVERRUN`` is set only while a complete frame waits behind the
+  detection of an earlier frame. In release 1.1 it was also set by a sample
+  offered in the cycle in which a frame's copy began, so that a sample that
+  waited only for its frame's list and copy could set it, and with the front
+  end at the frame rate it read 1 after a few frames although detection kept
+  up.
+- The sequencer's row-time assertion exempts exactly the rows that the output
+  buffers hold, including a row held while the previous row still commits and
+  the other buffer is still being sent. In release 1.1 a stall shorter than a
+  row inside a last-sweep row made the assertion fail in simulation. The
+  assertion is not part of the netlist.
+- The workload case's frame 0 has its eight taps at delay 0, so that every tap
+  is inside every row, and ``FIGURE frame_cycles_8tap`` reads 18,055 cycles
+  (15,547 on the former frame, which visited 429 of its 512 tap-rows).
+- The testbench's ``registers`` run also holds a sample only by a list and a
+  copy and expects no ``OVERRUN``, and its ``backpressure`` run also stalls
+  the output for less than a row inside rows. ``make bench-two-lanes`` runs
+  every run with the design built at two lanes, and CI runs it.
+- The flow makes its setup margin at the clock tree stage. Setup repair and
+  the per-leaf useful skew there aim at 0.45 ns. A clock gate whose registers
+  capture paths short of that target, while the paths that they launch have
+  room, gets a delay cell in front of its clock pin. Registers on port paths
+  stay within 0.4 ns of the registers' mean clock arrival, so that the port
+  budgets and skew hold. The scan chains are reordered by leaf before the
+  useful skew. After routing, the repair stage only sizes cells, toward
+  0.45 ns of setup and 0.07 ns of hold.
+- The interface and the specification were corrected where a reader had to
+  guess: list dropping after a ``tlast`` error, flags of dropped lists and
+  samples, the copy's start latency, how FRAME_CYCLES counts, the reset values
+  of STATUS, FRAME_COUNT and FRAME_CYCLES, ``P`` in the row bound, and the
+  ``pready`` bounds of APB accesses.
+
+Status
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` at 2c10be1, in one fresh clone with an
+empty ``build/``, gave SIGNOFF FAIL on the base, on sign-off's clock checks
+alone: 14 clock pins behind two useful-skew delay cells over the 150 ps slew
+limit (163.8 ps), and two chain-end registers 0.533 ns ahead of the
+registers' mean (at most 0.5 ns). Its setup read +0.321 ns and its hold
++0.064 ns, and its power at the new workload 76.4 mW. REVISIONS_NOTES
+``make release`` was not run. Release 1.1 stays the delivered release
+(``runs/2026-12-26-rtl-mends-run.rst``).
+
 Release 1.1
 -----------
 

@@ -372,7 +372,9 @@ The workload run of the testbench prints the throughput as
 case, whose eight taps all have delay 0, so every tap is inside every row.
 ``N`` counts from the handshake of that frame's last sample to the handshake of
 its last soft symbol, with the tap list offered right after the frame, the
-output always ready and the detector idle before.
+output always ready and the detector idle before. At one lane the run prints
+``N`` = 18,055, within the 18,176 cycles of the table's one-sweep 8-tap row
+(the bench run of ``make signoff`` at 2c10be1).
 
 Frames and tap lists
 --------------------

@@ -15,7 +15,9 @@ specification allows after trial synthesis
 (``2026-12-22-two-lane-placement.rst`` and
 ``2026-12-22-one-lane-placement.rst``). A row then takes at most 33P + 12
 cycles, frames of up to four taps get two sweeps (``SWEEP_CFG`` resets to 4),
-and an 8-tap frame gets one sweep and ends in 15,547 cycles. With 11 or 12
+and an 8-tap frame gets one sweep. With every tap inside every row (frame 0 of
+the workload case) it ends in 18,055 cycles, within the 18,176 that the
+specification derives (``make signoff`` at 2c10be1). With 11 or 12
 taps and a small guard, one sweep overruns the 205 us frame period. The sample
 port then holds off the front end and ``STATUS.OVERRUN`` is set.
 
@@ -164,7 +166,25 @@ After release 1.1: setup and hold margin
   chain-end accumulator bits, and read +0.041 ns of setup; the gate skew and
   the per-leaf useful skew now leave registers on port paths alone, and the
   margin is made at the tree stage (37fc1ce,
-  ``2026-12-26-timing-margin.rst``). Not yet through a run of record.
+  ``2026-12-26-timing-margin.rst``). The head carries this flow, and its
+  ``make signoff`` at 2c10be1 is below.
+
+After release 1.1: RTL mends and the new workload frame
+-------------------------------------------------------
+
+- ``STATUS.OVERRUN`` no longer counts the cycle in which a frame's copy
+  begins, and the row-time assertion exempts exactly the rows that the output
+  buffers hold (925b98a). The ``registers`` and ``backpressure`` runs gained
+  a second part for each, which fails on release 1.1's RTL at one lane and at
+  two (2c10be1).
+- The workload case's frame 0 has every tap at delay 0, so that the 8-tap
+  figure covers every tap-row.
+- The interface and the specification were corrected in nine places where a
+  reader had to guess (4a3951e, f83852a).
+- ``make signoff SIGNOFF_ARGS=--record`` at 2c10be1 in one fresh clone failed
+  the base's clock checks (useful-skew cells over the clock slew limit, two
+  chain-end registers over the port skew limit) and passed every other check;
+  no release was made (``2026-12-26-rtl-mends-run.rst``).
 
 CI run time
 -----------
@@ -196,4 +216,9 @@ a5ba033       692 s     at low priority beside a run of ``make signoff``
 fd1520e       672 s     on a new machine, at the lowest priority beside a 12-thread
                         detailed routing
 e5fe013       629 s     at the lowest priority beside a 12-thread global routing
+0907260       783 s     failed: sign-off's design check allows twelve bench runs, and
+                        this commit had fourteen; at the lowest priority beside the
+                        first 15 minutes of a run of ``make signoff``
+2c10be1       908 s     at the lowest priority beside the clock tree stage of
+                        ``make signoff`` at 2c10be1, with the two-lane bench added
 ============  ========  ===========================================================

@@ -1,0 +1,135 @@
+Two RTL mends and the workload's new frame 0: make signoff at 2c10be1
+=======================================================================
+
+This record gives the faults that 925b98a mends, the testbench runs that show
+them, and the run of ``make signoff SIGNOFF_ARGS=--record`` at 2c10be1 that
+was to be release 1.2's run of record. The base failed sign-off's clock
+checks, so ``make release`` was not run and release 1.1 (b9c1ee7) stays the
+delivered release.
+
+The faults
+----------
+
+``STATUS.OVERRUN`` was set from ``s_axis_sample_tvalid & frame_ready &
+detect_busy`` in ``dfe_frame_loader.sv``. The sequencer raises ``copy_start``
+and ``detect_busy`` in the same cycle, so in the cycle in which a frame's copy
+began the flag saw the starting frame's own ``detect_busy`` while
+``frame_ready`` still held that frame. A sample of the next frame offered in
+that cycle set ``OVERRUN``, although it waited only for the list and the copy.
+The mend leaves that cycle out (``& ~copy_start``).
+
+The sequencer's row-time assertion let off a row only for
+``lane_last_sweep && !buffer_free``. The first slot of a last-sweep row also
+waits while the previous row still commits and the other buffer is still
+being sent (``commit_busy ? !next_buffer_free : !buffer_free``), so a row held
+that way was measured as if it had run free, and a stall shorter than a row
+inside a last-sweep row made the assertion fail. The mend names that
+condition ``output_hold``, uses it to hold the slot, and lets off a row only
+while ``output_hold`` holds it in ``COMBINE_LOAD`` or ``COMBINE_WAIT``. Every
+other row stays bound to 33P + 12 (17P + 12) cycles.
+
+The runs that show them
+-----------------------
+
+Sign-off allows twelve bench runs (its ``design`` check failed on fourteen at
+0907260: ``bench/runs: 14 runs (at most 12)``), so each new check runs as the
+second part of an existing run, after a new power-up. ``registers`` then sends
+frame 1 from the cycle after frame 0's one-word list and reads STATUS after
+the copy, and ``backpressure`` then stalls the output once in every fourth row
+for 1 cycle up to one cycle short of the row time, from the cycle after the
+row's beat 3, on ``qam4_hard_1tap``, ``qam16_hard`` and ``qam4_soft``.
+
+Both runs were built on 99bf863's RTL (release 1.1's) and on the mended RTL,
+at one lane and at two (``BENCH_LANES=2``):
+
+====================================  ==========================================  ===========
+Run                                   99bf863's RTL                               Mended RTL
+====================================  ==========================================  ===========
+``registers``, one and two lanes      BENCH FAIL: ``after frame 0's copy held     BENCH PASS
+                                      frame 1: STATUS reads 00000005, expected
+                                      00000001``
+``backpressure +seed=1``, both        ``dfe_sequencer.sv:622: Assertion failed``  BENCH PASS
+``backpressure +seed=2 +long_stall``  ``dfe_sequencer.sv:622: Assertion failed``  BENCH PASS
+====================================  ==========================================  ===========
+
+The same checks as runs of their own (0907260, before they were folded in)
+passed on both revisions' patched copies at one and two lanes, with the
+revisions' benches and with the base bench. ``make bench`` and ``make
+bench-two-lanes`` pass every run at 2c10be1; ``FIGURE frame_cycles_8tap`` reads
+18,055 at one lane and 9,863 at two.
+
+The workload case's new frame 0 has its eight taps at delay 0 and the Doppler
+-1 tap last. ``model/gen_cases.py`` writes it, and ``make cases`` reproduces
+all 109 files of ``tests/cases/``.
+
+make signoff at 2c10be1
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of 2c10be1
+(``/work/rel26``, beside the locked copy) with ``build/`` linked to an empty
+folder, from 19:26:47 UTC on 2026-12-26, every flow stage at 12 threads. An
+earlier start at 0907260 was stopped in its clock tree stage when CI showed
+the design check's run limit.
+
+STAGE_TABLE
+
+Verdicts (``build/signoff_logs/VARIANT/signoff.log``)::
+
+VERDICTS
+
+The base failed ``clocks`` and passed every other check::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.5326 ns (at most 0.5), u_sequencer.combine_set_i[158]$_DFF_P_/CLK at 2.536, mean 3.068; 2 of 176 port registers over
+   fail slew/func/typ_1p20V_25C: 163.82 ps (at most 150), g_lane[0].u_lane.partial_i[1][36]$_DFF_P_/CLK; 14 of 11534 pins over
+   fail slew/shift/typ_1p20V_25C: 163.82 ps (at most 150), g_lane[0].u_lane.partial_i[1][36]$_DFF_P_/CLK; 14 of 11534 pins over
+
+The own checks passed on the base: four-state on the synthesized and final
+netlists, ``scan-shift`` (16 chains, 11,534 flip-flops, 13 of 13 memories held
+disabled) and ``check-floorplan`` (8 of 8).
+
+Causes
+------
+
+Clock slew. The 14 pins hang on two of the per-leaf useful-skew cells, both
+``sg13g2_dlygate4sd3_1``: ``useful_skew_238682`` drives 8 clock pins of
+``partial_i`` at 163.8 ps and ``useful_skew_838688`` 6 pins of ``partial_q``
+at 161.7 ps (typical corner, sign-off's parasitics, read with OpenSTA on
+``repair/6_final.odb``). ``useful_skew.tcl`` takes a delay cell for a whole
+group of flip-flops without looking at the slew that the cell gives them.
+The trial of this flow had one such cell at 121 ps.
+
+Port skew. ``combine_set_i[158]`` and one more register of the combine row set
+end scan chains and so drive ``scan_out``. They sit behind the RTL's combine
+gate, which the gate skew leaves alone, and take the clock 0.533 ns before
+the registers' mean at the slow corner. The gate skew put delay cells in front
+of 65 of the 165 clock gates (4,680 accumulator registers and the 384 behind
+one inferred gate, about 0.5 ns each), which raised the mean to 3.068 ns. The
+step keeps a port register from falling more than 0.4 ns behind the mean
+before the step, but not from being left ahead of the mean that the step
+itself moves. The trial of this flow, from fd1520e's placement, had the port
+registers within 0.326 ns.
+
+Timing. Setup and hold passed, but the setup stays under release 1.0's. The
+tree stage's flow view read -0.06 ns at its end: its last hold repair, run
+with the test inputs free, in which view setup already reads -6.67 ns on the
+shift paths, put a ``sg13g2_dlygate4sd3_1`` (0.64 ns) on ``previous_i[0]``,
+which launches the scaler path into ``scale_acc_i[35]``. The routed
+extraction read +0.324 ns before the repair stage and +0.321 ns after it
+(13 endpoints under its 0.45 ns target; sizing only). Sign-off read
++0.3207 ns.
+
+FIGURE_TABLE
+
+What was not run or stays open
+------------------------------
+
+- ``make release``, the views and the own reports were not run, as the base
+  did not pass.
+- ``runs/signoff.csv`` as the run wrote it is not committed: it would record
+  figures of databases that are not signed off.
+- The clock slew and port skew need a change of the tree stage: a useful-skew
+  cell must be chosen for the slew it gives its pins, and the gate skew must
+  hold every port register within the budget of the mean that it moves. Both
+  change the layout and need a new run of record.
+- The base's setup (+0.321 ns) is still below release 1.0's +0.395 ns. Hold
+  (+0.064 ns) is above release 1.0's +0.051 ns.

@@ -7,9 +7,9 @@ clock. It takes zero-padded frames of 64 delay rows by 32 Doppler columns
 cancellation sweeps over the residual banks, and streams soft symbols to the
 LDPC decoder. The block holds 13 SRAM macros: four receive banks, four two-port
 residual banks, four symbol banks and the quarter-wave phase table. It is
-built with one symbol lane (`LANES = 1`), so an 8-tap frame gets one sweep in
-15,547 cycles and frames of up to four taps get two (`runs/history.rst`,
-Lane count).
+built with one symbol lane (`LANES = 1`), so an 8-tap frame gets one sweep,
+in 18,055 cycles with every tap inside every row, and frames of up to four taps
+get two (`runs/history.rst`, Lane count).
 
 Three variants are delivered. The base is the design at RTL freeze, routed and
 repaired. Two revisions are ECO scripts on the routed base: `eco1` damps the
@@ -25,25 +25,34 @@ picture of the same run is `runs/iapetus_dfe_placed.png`.
 
 ## State
 
-**Release 1.1 is signed off.** Its run of record is `make signoff
-SIGNOFF_ARGS=--record`, then `make release`, in one fresh clone of **b9c1ee7**
-with an empty `build/` (`runs/2026-12-26-release-1.1.rst`). `make signoff`
-took 3 h 49 min on 12 threads and gave SIGNOFF PASS for the base, `eco1` and
-`eco2`; `make release` then gave SIGNOFF PASS with the release bars for all
-three, nothing pending. The hand-off views of the three variants were built
-from that run's databases and passed `make check-views`. Release 1.1 lowers the
-power at the workload from 102.1 mW to 74.5 mW (`doc/release_notes.rst`);
-the RTL, ports, outline and register map are those of release 1.0, which is
-superseded.
+**Release 1.1 is the delivered release, and it is signed off.** Its run of
+record is `make signoff SIGNOFF_ARGS=--record`, then `make release`, in one
+fresh clone of **b9c1ee7** with an empty `build/`
+(`runs/2026-12-26-release-1.1.rst`). `make signoff` took 3 h 49 min on 12
+threads and gave SIGNOFF PASS for the base, `eco1` and `eco2`; `make release`
+then gave SIGNOFF PASS with the release bars for all three, nothing pending.
+The hand-off views of the three variants were built from that run's databases
+and passed `make check-views`. Release 1.1 lowered the power at the workload
+from 102.1 mW to 74.5 mW; its RTL, ports, outline and register map are those
+of release 1.0, which is superseded.
 
-Every figure below comes from that run at b9c1ee7 unless it names another.
-**The head does not build release 1.1.** Its flow makes more setup margin at
-the clock tree stage (Open, below) and has not been through `make signoff`;
-the last `make signoff`, at fd1520e, failed on all three variants
-(`runs/2026-12-26-timing-margin.rst`). To rebuild release 1.1, check out
-b9c1ee7 and follow *Rebuilding and checking* there.
-Release 1.0's come from `make signoff` at 024a265 and `make release` at
-149ed11 in one clone (`runs/2026-12-25-release.rst`).
+**The head is not signed off, and it does not build release 1.1.** It mends
+two RTL faults (`STATUS.OVERRUN` set by a sample that waits only for a copy,
+and the sequencer's row-time assertion on rows that back-pressure holds),
+carries the workload case's new frame 0, with every tap inside every row,
+and makes its setup margin at the clock tree stage. `make signoff
+SIGNOFF_ARGS=--record` at **2c10be1**, in one fresh clone with an empty
+`build/`, gave SIGNOFF FAIL on the base, only on sign-off's clock checks:
+two useful-skew delay cells give 14 clock pins 163.8 ps of slew (at most
+150 ps at the typical corner), and two registers at chain ends take the
+clock 0.533 ns ahead of the registers' mean (at most 0.5 ns). REVISIONS_STATE
+`make release` was not run (`runs/2026-12-26-rtl-mends-run.rst`). To rebuild
+release 1.1, check out b9c1ee7 and follow *Rebuilding and checking* there.
+
+The release 1.1 figures below come from its run of record at b9c1ee7, the
+head's from the run at 2c10be1, and release 1.0's from `make signoff` at
+024a265 and `make release` at 149ed11 in one clone
+(`runs/2026-12-25-release.rst`).
 
 ## Targets and results
 
@@ -51,32 +60,34 @@ Timing and electrical figures are sign-off's, with extracted parasitics and
 5% OCV at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners.
 Power uses the activity of the testbench's workload run at the typical corner.
 
-| Target | Specification | Release 1.0 base | Release 1.1 base | Release 1.1 `eco1` | Release 1.1 `eco2` |
-|---|---|---|---|---|---|
-| Power at the workload, 115 MHz | at most 85 mW (from release 1.1) | 102.1 mW | **74.5 mW** | **74.8 mW** | **74.8 mW** |
-| Setup, func, `clk` at 8.696 ns, 260 ps uncertainty | WNS >= 0 at every corner | slow +0.395 ns | slow +0.103 ns, typical +1.551, fast +1.971 | slow +0.143 ns, typical +1.549, fast +1.970 | slow +0.143 ns, typical +1.550, fast +1.970 |
-| Setup, shift (40 ns) and `pclk` (20 ns) | WNS >= 0 | slow +24.87 ns | slow +24.91 ns | slow +24.91 ns | slow +24.91 ns |
-| Hold, func and shift | WNS >= 0 at every corner | fast +0.051 ns | fast +0.032 ns, typical +0.112, slow +0.202 | fast +0.033 ns, typical +0.102, slow +0.205 | fast +0.033 ns, typical +0.102, slow +0.205 |
-| Clock slew at the clock pins | 150 ps at typical (sign-off); 0.5 ns in the constraints | 75.6 ps | 71.2 ps | 71.2 ps | 71.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over (SRAM address 0.553 ns for 0.595) | 0 pins over (0.562 ns for 0.595) | 0 pins over (0.562 ns for 0.595) |
-| 8-tap frame, last sample to last soft symbol | at most 19,999 cycles | 15,547 | 15,547 | 15,547 | 15,547 |
-| Synthesized logic cells (sign-off `size`) | about 33,000, bar 99,000 | 59,416 | 53,484 | 53,813 | 53,899 |
-| ECO size | at most 400 cells added or moved | n/a | n/a | 344 (334 added, 10 moved); 36 new flip-flops on existing leaves | 16 added, none moved; 2 new flip-flops on existing leaves |
-| Core and die | 1.5:1, die at most 5,440,000 um2 | core 2,829 x 1,886 um, die 5,438,991 um2 | same outline | same outline | same outline |
-| Utilization, cell area | 46% at the floorplan | 51.2%, 1.552 mm2 | 48.8%, 1.424 mm2 | 49.0%, 1.432 mm2 | 49.0%, 1.433 mm2 |
-| Routing, antennas, DRC, LVS | no overflow or violation; clean | 0, 0, 0 markers (kit's main deck), pass | 0, 0, 0 markers, pass | 0, 0, 0 markers, pass | 0, 0, 0 markers, pass |
-| Static IR drop, worst rail | 3% | 0.076% | 0.077% `VDD` (0.92 mV), 0.068% `VSS` | the same | the same |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.3%, 97.7%; 27 of 30, 20 of 20 | 12 of 12; 98.3%, 97.7%; 27 of 30, 20 of 20 |
-| Scan shift, four-state (own checks) | every chain; no unknown control output | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,570 flip-flops; pass | 16 chains, 11,572 flip-flops; pass |
-| Sign-off verdict (`make signoff`, then `make release`) | SIGNOFF PASS | PASS, PASS | **PASS, PASS** | **PASS, PASS** | **PASS, PASS** |
+| Target | Specification | Release 1.0 base | Release 1.1 base | Release 1.1 `eco1` | Release 1.1 `eco2` | Head base, 2c10be1 |
+|---|---|---|---|---|---|---|
+| Power at the workload, 115 MHz | at most 85 mW (from release 1.1) | 102.1 mW | **74.5 mW** | **74.8 mW** | **74.8 mW** | 76.4 mW (new workload) |
+| Setup, func, `clk` at 8.696 ns, 260 ps uncertainty | WNS >= 0 at every corner | slow +0.395 ns | slow +0.103 ns, typical +1.551, fast +1.971 | slow +0.143 ns, typical +1.549, fast +1.970 | slow +0.143 ns, typical +1.550, fast +1.970 | slow +0.321 ns, typical +1.470, fast +1.937 |
+| Setup, shift (40 ns) and `pclk` (20 ns) | WNS >= 0 | slow +24.87 ns | slow +24.91 ns | slow +24.91 ns | slow +24.91 ns | slow +23.99 ns |
+| Hold, func and shift | WNS >= 0 at every corner | fast +0.051 ns | fast +0.032 ns, typical +0.112, slow +0.202 | fast +0.033 ns, typical +0.102, slow +0.205 | fast +0.033 ns, typical +0.102, slow +0.205 | fast +0.064 ns, typical +0.117, slow +0.177 |
+| Clock slew at the clock pins | 150 ps at typical (sign-off); 0.5 ns in the constraints | 75.6 ps | 71.2 ps | 71.2 ps | 71.2 ps | **163.8 ps, 14 pins over** |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over (SRAM address 0.553 ns for 0.595) | 0 pins over (0.562 ns for 0.595) | 0 pins over (0.562 ns for 0.595) | 0 pins over |
+| 8-tap frame, last sample to last soft symbol | at most 19,999 cycles | 15,547 (former frame 0) | 15,547 | 15,547 | 15,547 | 18,055 (every tap inside every row) |
+| Synthesized logic cells (sign-off `size`) | about 33,000, bar 99,000 | 59,416 | 53,484 | 53,813 | 53,899 | 53,533 |
+| ECO size | at most 400 cells added or moved | n/a | n/a | 344 (334 added, 10 moved); 36 new flip-flops on existing leaves | 16 added, none moved; 2 new flip-flops on existing leaves | n/a |
+| Core and die | 1.5:1, die at most 5,440,000 um2 | core 2,829 x 1,886 um, die 5,438,991 um2 | same outline | same outline | same outline | same outline |
+| Utilization, cell area | 46% at the floorplan | 51.2%, 1.552 mm2 | 48.8%, 1.424 mm2 | 49.0%, 1.432 mm2 | 49.0%, 1.433 mm2 | 49.1%, 1.435 mm2 |
+| Routing, antennas, DRC, LVS | no overflow or violation; clean | 0, 0, 0 markers (kit's main deck), pass | 0, 0, 0 markers, pass | 0, 0, 0 markers, pass | 0, 0, 0 markers, pass | 0, 0, 0 markers, pass |
+| Static IR drop, worst rail | 3% | 0.076% | 0.077% `VDD` (0.92 mV), 0.068% `VSS` | the same | the same | 0.070% (0.84 mV) |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.3%, 97.7%; 27 of 30, 20 of 20 | 12 of 12; 98.3%, 97.7%; 27 of 30, 20 of 20 | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 |
+| Scan shift, four-state (own checks) | every chain; no unknown control output | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,570 flip-flops; pass | 16 chains, 11,572 flip-flops; pass | 16 chains, 11,534 flip-flops; pass |
+| Sign-off verdict (`make signoff`, then `make release`) | SIGNOFF PASS | PASS, PASS | **PASS, PASS** | **PASS, PASS** | **PASS, PASS** | **FAIL (clocks; port skew 0.533 ns for 0.5)**, not run |
 
 Power split in each variant's sign-off power check (clock tree, flip-flops,
 SRAMs, other logic, leakage): release 1.0 base 42.3, 38.4, 10.9, 10.5 and
 0.024 mW; release 1.1 base 20.4, 32.3, 10.9, 10.8 and 0.022 mW; `eco1` 20.5,
-32.4, 10.9, 11.0 and 0.023 mW; `eco2` 20.5, 32.4, 10.9, 11.0 and 0.023 mW.
-Sign-off counts the flip-flops' clock pins as sequential power.
+32.4, 10.9, 11.0 and 0.023 mW; `eco2` 20.5, 32.4, 10.9, 11.0 and 0.023 mW;
+the head's base at 2c10be1 21.9, 32.4, 11.0, 11.1 and 0.023 mW, with the
+activity of the new workload. Sign-off counts the flip-flops' clock pins as
+sequential power.
 
-The own clock tree report on the base (`make clock-tree-report`, sign-off's
+The own reports below are release 1.1's. The own clock tree report on the base (`make clock-tree-report`, sign-off's
 parasitics, typical corner) puts the tree, clock pins included, at 38.2 mW
 (68.7 mW in release 1.0), with 3,026 clock buffers in 0.106 mm2 (3,001 in
 0.136 mm2) and 4,404 free sinks on 2,129 leaves for the revisions. The SRAM
@@ -106,7 +117,7 @@ signoff` took 3 h 49 min at b9c1ee7 and `make release` (one variant at a time)
 | Target | What it does |
 |---|---|
 | `make model-test`, `make cases` | model self-test, and regenerate `tests/cases/` |
-| `make bench` | Verilator build and the 12 testbench runs |
+| `make bench`, `bench-two-lanes` | Verilator build and the 12 testbench runs, with the design at one lane and at two |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/flow` |
 | `make repair` | repair stage on the routed database, into the variant `repair` that sign-off reads; each SRAM output over 0.9 of its 64 fF limit gets its buffer in front of the pin |
 | `make eco1`, `make eco2` | ECO rounds on the routed database, `eco1` from `repair` and `eco2` from `eco1`: patch and route in one session (`eco_round.tcl`), repair on the round's own extraction in a second (`eco_routed.tcl`), each routed pass measured in a session of its own (`eco_measure.tcl`) |
@@ -134,17 +145,20 @@ databases, which miss those limits and setup
 The CI command is `make ci`, which `.ci/run` runs once it has installed Xvfb
 and NumPy where they are missing and checked for the tools. Its function part
 runs the model's self-test, the ECO patch prover's self-test, ECO 1's midpoint
-proof and `signoff run signoff/iapetus_dfe.toml --only
-lock,design,bench,mutants,coverage`; its layout part runs the flow through
+proof, the testbench at two lanes (`make bench-two-lanes`) and `signoff run
+signoff/iapetus_dfe.toml --only lock,design,bench,mutants,coverage`; its layout part runs the flow through
 global placement with its constraint, macro and supply checks, `signoff run
 --early` on that placement, and `scripts/check_floorplan.tcl` on a legalized
-copy. From a fresh clone of e5fe013 with an empty `HOME`, CI passed in 629 s,
-within the aim of 20 minutes; `runs/history.rst` lists every CI time.
+copy. From a fresh clone of 2c10be1 with an empty `HOME`, CI passed in 908 s
+at the lowest priority beside a flow run, within the aim of 20 minutes;
+`runs/history.rst` lists every CI time.
 
-The RTL is frozen at ff431e7, the last commit that changed `rtl/`; a later
-change to `rtl/` needs a reason from a report, a review finding or a failing
-test, named in its commit message. Release 1.1 changed no RTL. Sign-off's RTL
-comparison judges each new netlist against the frozen RTL.
+The RTL was frozen at ff431e7. A change to `rtl/` needs a reason from a
+report, a review finding or a failing test, named in its commit message.
+Release 1.1 changed no RTL; 925b98a, the last commit that changed `rtl/`, mends
+two faults that failing testbench runs showed (`STATUS.OVERRUN` and the
+sequencer's row-time assertion, `doc/release_notes.rst`). Sign-off's RTL
+comparison judges each new netlist against the RTL of its commit.
 
 ## Closed
 
@@ -160,31 +174,37 @@ comparison judges each new netlist against the frozen RTL.
 - Release 1.1: SIGNOFF PASS with the release bars for the three variants at
   b9c1ee7, the power goal met on each, and their views built and checked.
   How each step got there is in `runs/history.rst` and `runs/runs.rst`.
+- The two RTL faults found after release 1.1 are mended in `rtl/` (925b98a),
+  and the `registers` and `backpressure` runs, which fail on release 1.1's
+  RTL at one lane and at two, pass on the mended RTL and on both revisions'
+  patched copies. The workload case's frame 0 has every tap inside every row,
+  and `model/gen_cases.py` writes the vectors that the specification's lock
+  holds.
+- The interface and the specification give the list-dropping rule after a
+  `tlast` error, the flags of dropped lists and samples, the copy's start
+  latency, how FRAME_CYCLES counts, the reset values of STATUS, FRAME_COUNT
+  and FRAME_CYCLES, `P` in the row bound, and the `pready` bounds.
 
 ## Open
 
-- The base's setup (+0.103 ns) and hold (+0.032 ns) are met but below release
-  1.0's (+0.395 and +0.051 ns). Causes read: the gated accumulators and
-  change buffers run ahead of the registers that launch into them, the
-  scaler's ungated leaves leave 0.3 ns of skew on 7.5 ns of ripple logic, the
-  tree stage repaired setup only to 0.05 ns, the repair stage after routing
-  cannot add margin (its reconnecting moves showed gains that routing did not
-  keep, and sizing alone gained 15 ps), and hold drifts 15 ps between the
-  repair stage's extraction and sign-off's. `make signoff` at fd1520e, with
-  useful skew at the clock gates on, read +0.041 and +0.067 ns and failed
-  sign-off's port skew (0.634 ns for 0.5) at four chain-end accumulator bits
-  on all three variants. The head keeps registers on port paths within 0.4 ns
-  of the registers' mean clock arrival and makes the margin at the tree stage
-  (0.45 ns for its repairs and the per-leaf useful skew). Its trial from
-  fd1520e's placement left no setup endpoint under 0.4 ns at the tree stage
-  (463 in release 1.1) for an estimate of 76.0 mW. Routed, before the repair
-  stage, sign-off read setup +0.419 ns at the slow corner and passed its
-  clock checks (port skew 0.326 ns; clock slew 121 ps for 150); hold
-  (-0.090 ns there) is the repair stage's. On the repaired trial database,
-  sign-off's slack, clock and electrical checks passed with setup +0.455 ns
-  and hold +0.058 ns; its other checks and the ECO rounds were not run on it.
-  The head needs a run of record and a release
-  (`runs/2026-12-26-timing-margin.rst`).
+- No release carries the RTL mends yet. `make signoff` at 2c10be1 failed the
+  base's clock checks (`runs/2026-12-26-rtl-mends-run.rst`): the per-leaf
+  useful skew put 8 and 6 clock pins behind single `sg13g2_dlygate4sd3_1`
+  cells (163.8 and 161.7 ps at the typical corner, at most 150 ps), and the
+  gate skew, which delayed 65 of the 165 clock gates by about 0.5 ns, raised
+  the registers' mean arrival to 3.068 ns at the slow corner and so left two
+  registers of the combine row set, which end scan chains, 0.533 ns ahead of
+  it (at most 0.5 ns). REVISIONS_OPEN Both causes are in the tree stage and need
+  a change there and a new run of record; the release figures of the new
+  workload (power, the 8-tap figure, enable duties) then come from that run.
+- The base's setup (+0.321 ns at 2c10be1, +0.103 ns in release 1.1) is below
+  release 1.0's +0.395 ns; hold (+0.064 ns at 2c10be1) is above release 1.0's
+  +0.051 ns. The tree stage's last hold repair runs with the test inputs free,
+  a view in which setup already reads -6.67 ns on the shift paths, so it can
+  put a delay cell on a long functional path: at 2c10be1 it put a 0.64 ns
+  `sg13g2_dlygate4sd3_1` at the start of the scaler path into
+  `scale_acc_i[35]` (-0.06 ns in the tree stage's view). The repair stage
+  after routing only sizes, and left 13 endpoints under its 0.45 ns target.
 - `eco1` puts 15 existing flip-flops behind useful-skew delay cells of their
   own on their leaves; its `[frozen]` table excepts them by name.
 - The kit's extra DRC rules are not run, as a release of over 10,000 cells
