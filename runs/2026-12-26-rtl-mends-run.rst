@@ -71,11 +71,35 @@ folder, from 19:26:47 UTC on 2026-12-26, every flow stage at 12 threads. An
 earlier start at 0907260 was stopped in its clock tree stage when CI showed
 the design check's run limit.
 
-STAGE_TABLE
+=================  =======  ===================================================
+Stage              Seconds  Note
+=================  =======  ===================================================
+synth              106
+floorplan          37
+global_place       325
+detail_place       213
+cts                3,002    gate skew on 65 of 165 gates; 3 useful-skew cells
+route              2,718    global route without overflow; 0 router violations
+final              367
+repair             2,772    setup +0.324 to +0.321 ns, 329 hold buffers
+eco1_synth         96
+signoff_base       1,437    own checks beside it, beside the ECO 1 round
+eco1               2,640    351 cells added and moved
+eco2_synth         135
+signoff_eco1       1,756    beside the ECO 2 round
+eco2               1,771    18 cells added and moved
+=================  =======  ===================================================
+
+The tree stage took 50 minutes, against 31 (at 5 threads) in the trial of
+this flow from fd1520e's placement: its setup repair to the 0.45 ns target
+found 355 endpoints under it, and the later pass after hold repair 463.
 
 Verdicts (``build/signoff_logs/VARIANT/signoff.log``)::
 
-VERDICTS
+   SIGNOFF FAIL iapetus_dfe (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL iapetus_dfe_eco1 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+The ``eco2`` round added 18 cells (setup +0.152 ns, hold +0.061 ns on its own
+extraction); its sign-off run is not in this record.
 
 The base failed ``clocks`` and passed every other check::
 
@@ -85,7 +109,18 @@ The base failed ``clocks`` and passed every other check::
 
 The own checks passed on the base: four-state on the synthesized and final
 netlists, ``scan-shift`` (16 chains, 11,534 flip-flops, 13 of 13 memories held
-disabled) and ``check-floorplan`` (8 of 8).
+disabled) and ``check-floorplan`` (8 of 8). ``eco1`` failed the same clock
+items (0.5336 ns, 163.82 ps), which it takes over from the base, and its own
+``scan-shift`` failed::
+
+   scan-shift: netlist chain 12 forks after \u_soft_out.write_data[4]$_DFF_P_
+   scan-shift: chain 12 BROKEN, shifts through 763 flip-flops, its netlist trace does not close
+
+In ``eco1/6_final.v`` the round's buffer ``eco1_buffer_585``, on the output of
+``u_soft_out.write_data[4]``, drives the scan inputs of both
+``g_lane[0].u_lane.new_symbol[7]`` and ``g_lane[0].u_lane.old_i[3]``. Release
+1.1's round passed this check with the same patch; how the round's scan stitch
+came to join two chain links here was not read.
 
 Causes
 ------
@@ -118,7 +153,29 @@ extraction read +0.324 ns before the repair stage and +0.321 ns after it
 (13 endpoints under its 0.45 ns target; sizing only). Sign-off read
 +0.3207 ns.
 
-FIGURE_TABLE
+Sign-off figures (``build/signoff/NAME/report.json``), beside release 1.1's
+run of record:
+
+=============================  =============  =============  =============
+Figure                         Release 1.1    2c10be1 base   2c10be1
+                               base                          ``eco1``
+=============================  =============  =============  =============
+setup, func, slow              +0.103 ns      +0.321 ns      +0.152 ns
+setup, func, typical, fast     +1.551, +1.971 +1.470, +1.937 not read
+hold, fast                     +0.032 ns      +0.064 ns      +0.061 ns
+port skew, worst               within 0.5 ns  0.533 ns       0.534 ns
+clock slew, typical            71.2 ps        163.8 ps       163.8 ps
+power                          74.513 mW      76.369 mW      76.650 mW
+clock, sequential              20.42, 32.33   21.92, 32.41   not read
+combinational, SRAMs           10.85, 10.91   11.07, 10.97   not read
+cell area                      1.424 mm2      1.435 mm2      1.443 mm2
+IR drop, worst rail            0.077%         0.070%         not read
+ECO cells (``eco_cells``)      n/a            n/a            354
+8-tap figure                   15,547         18,055         18,055
+=============================  =============  =============  =============
+
+The power is that of the new workload, whose frame 0 visits every tap-row, so
+it does not compare one to one with release 1.1's.
 
 What was not run or stays open
 ------------------------------

@@ -81,6 +81,18 @@ Date        RTL         Change                                             Stage
             (b9c1ee7)   SIGNOFF PASS
 2026-12-26  eco2 patch  ECO 2 round of that run, 16 cells; 74.8 mW;        eco2              +0.143    0         +0.033     n/a       0    5.34 mm2, 49%
             (b9c1ee7)   SIGNOFF PASS
+2026-12-26  ff431e7     make signoff from an empty build/, gate skew on;   repaired          +0.041    0         +0.067     0         0    5.34 mm2, 49%
+            (fd1520e)   clocks fail (port skew 0.634 ns); 75.1 mW
+2026-12-26  eco1 patch  ECO 1 round of that run, 335 cells; clocks fail    eco1              +0.049    0         +0.046     n/a       0    5.34 mm2, 49%
+            (fd1520e)
+2026-12-26  eco2 patch  ECO 2 round of that run, 16 cells; clocks fail     eco2              +0.042    0         +0.047     n/a       0    5.34 mm2, 49%
+            (fd1520e)
+2026-12-26  ff431e7     trial from fd1520e's placement, margin made at     repaired          +0.455    0         +0.058     0         0    5.34 mm2, 49%
+            (e5fe013)   the tree stage; slack, clocks, electrical pass
+2026-12-26  925b98a     make signoff from an empty build/, RTL mends, new  repaired          +0.321    0         +0.064     0         0    5.34 mm2, 49%
+            (2c10be1)   workload; clocks fail (slew, port skew); 76.4 mW
+2026-12-26  eco1 patch  ECO 1 round of that run, 351 cells; clocks and     eco1              +0.152    0         +0.061     n/a       0    5.34 mm2, 49%
+            (2c10be1)   scan shift (chain 12 forked) fail; 76.7 mW
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -126,6 +138,9 @@ The runs that decided something have a record of their own:
 * Setup and hold margin: make signoff at fd1520e with the gate skew on, its
   port skew failure, the repair stage's limits, and the tree stage trial of
   the head's flow (``2026-12-26-timing-margin.rst``)
+* Two RTL mends and the workload's new frame 0: the faults, the runs that show
+  them, and make signoff at 2c10be1, whose base failed sign-off's clock checks
+  (``2026-12-26-rtl-mends-run.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

@@ -45,7 +45,11 @@ SIGNOFF_ARGS=--record` at **2c10be1**, in one fresh clone with an empty
 `build/`, gave SIGNOFF FAIL on the base, only on sign-off's clock checks:
 two useful-skew delay cells give 14 clock pins 163.8 ps of slew (at most
 150 ps at the typical corner), and two registers at chain ends take the
-clock 0.533 ns ahead of the registers' mean (at most 0.5 ns). REVISIONS_STATE
+clock 0.533 ns ahead of the registers' mean (at most 0.5 ns). Both ECO
+scripts applied unchanged; `eco1` (351 cells added and moved) failed the same
+clock checks, and its own scan shift check found chain 12 forked after
+`u_soft_out.write_data[4]`. The `eco2` round added 18 cells; its sign-off
+run is not in this record yet.
 `make release` was not run (`runs/2026-12-26-rtl-mends-run.rst`). To rebuild
 release 1.1, check out b9c1ee7 and follow *Rebuilding and checking* there.
 
@@ -194,9 +198,12 @@ comparison judges each new netlist against the RTL of its commit.
   gate skew, which delayed 65 of the 165 clock gates by about 0.5 ns, raised
   the registers' mean arrival to 3.068 ns at the slow corner and so left two
   registers of the combine row set, which end scan chains, 0.533 ns ahead of
-  it (at most 0.5 ns). REVISIONS_OPEN Both causes are in the tree stage and need
-  a change there and a new run of record; the release figures of the new
-  workload (power, the 8-tap figure, enable duties) then come from that run.
+  it (at most 0.5 ns). `eco1` inherits both, and its own scan shift check
+  failed: the ECO 1 round left chain 12 forked after
+  `u_soft_out.write_data[4]` (two scan inputs on one flip-flop's output),
+  which the round's scan stitch has not been read for yet. The release
+  figures of the new workload (power, the 8-tap figure, enable duties) come
+  from the next run of record.
 - The base's setup (+0.321 ns at 2c10be1, +0.103 ns in release 1.1) is below
   release 1.0's +0.395 ns; hold (+0.064 ns at 2c10be1) is above release 1.0's
   +0.051 ns. The tree stage's last hold repair runs with the test inputs free,
