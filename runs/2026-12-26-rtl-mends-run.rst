@@ -98,6 +98,7 @@ Verdicts (``build/signoff_logs/VARIANT/signoff.log``)::
 
    SIGNOFF FAIL iapetus_dfe (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL iapetus_dfe_eco1 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
 The ``eco2`` round added 18 cells (setup +0.152 ns, hold +0.061 ns on its own
 extraction); its sign-off run is not in this record.
 
@@ -156,23 +157,22 @@ extraction read +0.324 ns before the repair stage and +0.321 ns after it
 Sign-off figures (``build/signoff/NAME/report.json``), beside release 1.1's
 run of record:
 
-=============================  =============  =============  =============
-Figure                         Release 1.1    2c10be1 base   2c10be1
-                               base                          ``eco1``
-=============================  =============  =============  =============
-setup, func, slow              +0.103 ns      +0.321 ns      +0.152 ns
-setup, func, typical, fast     +1.551, +1.971 +1.470, +1.937 not read
-hold, fast                     +0.032 ns      +0.064 ns      +0.061 ns
-port skew, worst               within 0.5 ns  0.533 ns       0.534 ns
-clock slew, typical            71.2 ps        163.8 ps       163.8 ps
-power                          74.513 mW      76.369 mW      76.650 mW
-clock, sequential              20.42, 32.33   21.92, 32.41   not read
-combinational, SRAMs           10.85, 10.91   11.07, 10.97   not read
-cell area                      1.424 mm2      1.435 mm2      1.443 mm2
-IR drop, worst rail            0.077%         0.070%         not read
-ECO cells (``eco_cells``)      n/a            n/a            354
-8-tap figure                   15,547         18,055         18,055
-=============================  =============  =============  =============
+==========================  =================  =================  ================
+Figure                      Release 1.1 base   2c10be1 base       2c10be1 ``eco1``
+==========================  =================  =================  ================
+setup, func, slow           +0.103 ns          +0.321 ns          +0.152 ns
+setup, func, typical, fast  +1.551, +1.971 ns  +1.470, +1.937 ns  not read
+hold, fast                  +0.032 ns          +0.064 ns          +0.061 ns
+port skew, worst            within 0.5 ns      0.533 ns           0.534 ns
+clock slew, typical         71.2 ps            163.8 ps           163.8 ps
+power                       74.513 mW          76.369 mW          76.650 mW
+clock, sequential           20.42, 32.33 mW    21.92, 32.41 mW    not read
+combinational, SRAMs        10.85, 10.91 mW    11.07, 10.97 mW    not read
+cell area                   1.424 mm2          1.435 mm2          1.443 mm2
+IR drop, worst rail         0.077%             0.070%             not read
+ECO cells (``eco_cells``)   n/a                n/a                354
+8-tap figure                15,547             18,055             18,055
+==========================  =================  =================  ================
 
 The power is that of the new workload, whose frame 0 visits every tap-row, so
 it does not compare one to one with release 1.1's.
