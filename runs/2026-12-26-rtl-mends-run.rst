@@ -177,6 +177,40 @@ ECO cells (``eco_cells``)   n/a                n/a                354
 The power is that of the new workload, whose frame 0 visits every tap-row, so
 it does not compare one to one with release 1.1's.
 
+Trial: clock pins at the repair stage
+-------------------------------------
+
+The repair stage now splits a delay cell that drives more than 4 clock pins
+into clones on the same input net, and puts the first cell of
+``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1`` that
+brings a port register within 0.45 ns of the mean in front of its clock pin
+(``flow/scripts/clock_pins.tcl``). The trial ran ``make repair`` at 6 threads
+in a worktree whose ``build/`` was a copy of this run's, so that only the
+repair stage ran again, from the same final database. Its first pass read::
+
+   clock-pins: useful_skew_238682 drove 8 clock pins: useful_skew_238682_split_1 takes 4
+   clock-pins: useful_skew_838688 drove 6 clock pins: useful_skew_838688_split_1 takes 3
+   clock-pins: useful_skew_538685 drove 6 clock pins: useful_skew_538685_split_1 takes 3
+   clock-pins: 257 port registers, mean arrival 3.222 ns, 2 more than 0.45 ns ahead
+   clock-pins: u_sequencer.combine_set_i[158]$_DFF_P_/CLK from 2.663 to 2.881 ns behind sg13g2_dlygate4sd1_1 (port_pull_140233)
+   clock-pins: u_sequencer.combine_set_i[181]$_DFF_P_/CLK from 2.665 to 2.881 ns behind sg13g2_dlygate4sd1_1 (port_pull_240234)
+
+``signoff run --only slack,clocks,electrical`` on the trial's repaired
+database passed all three:
+
+=============================  ==============  ==============
+Figure                         2c10be1 base    trial
+=============================  ==============  ==============
+clock slew, typical            163.8 ps        109.4 ps
+port skew, func slow           0.533 ns        0.316 ns
+setup, func slow               +0.321 ns       +0.229 ns
+hold, fast                     +0.064 ns       +0.065 ns
+=============================  ==============  ==============
+
+The split cells drive lighter loads and so delay their flip-flops less, which
+took 0.09 ns of setup. The trial's other checks, its ECO rounds and a repair
+stage at 12 threads were not run.
+
 What was not run or stays open
 ------------------------------
 
@@ -184,9 +218,10 @@ What was not run or stays open
   did not pass.
 - ``runs/signoff.csv`` as the run wrote it is not committed: it would record
   figures of databases that are not signed off.
-- The clock slew and port skew need a change of the tree stage: a useful-skew
-  cell must be chosen for the slew it gives its pins, and the gate skew must
-  hold every port register within the budget of the mean that it moves. Both
-  change the layout and need a new run of record.
+- The repair stage's clock pin step (above) mends the clock slew and port
+  skew on this layout but has not been through a run of record. The tree
+  stage still chooses its useful-skew cells on the constraints' 0.5 ns slew
+  and moves the mean without regard to the registers it leaves.
+- ``eco1``'s forked scan chain was not read further than the netlist.
 - The base's setup (+0.321 ns) is still below release 1.0's +0.395 ns. Hold
   (+0.064 ns) is above release 1.0's +0.051 ns.

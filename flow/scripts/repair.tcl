@@ -173,6 +173,11 @@ foreach net [$block getNets] {
 global_connect
 repair_progress "clock drivers split: $clock_clones clones"
 
+# Split delay cells over their clock pin limit, and pull early port registers toward the mean
+source $::env(FLOW_DIR)/scripts/clock_pins.tcl
+global_connect
+repair_progress "clock pins done"
+
 # Read the port budgets again against the split tree
 source $::env(FLOW_SDC_FILE)
 

@@ -48,8 +48,12 @@ two useful-skew delay cells give 14 clock pins 163.8 ps of slew (at most
 clock 0.533 ns ahead of the registers' mean (at most 0.5 ns). Both ECO
 scripts applied unchanged; `eco1` (351 cells added and moved) failed the same
 clock checks, and its own scan shift check found chain 12 forked after
-`u_soft_out.write_data[4]`. The `eco2` round added 18 cells; its sign-off
-run is not in this record yet.
+`u_soft_out.write_data[4]`. The `eco2` round added 18 cells.
+The head adds a repair stage step for the two clock checks
+(`flow/scripts/clock_pins.tcl`); rerun on that run's final database, it
+passed sign-off's slack, clock and electrical checks (clock slew 109.4 ps,
+port skew 0.316 ns, setup +0.229 ns, hold +0.065 ns), and it has not been
+through `make signoff`.
 `make release` was not run (`runs/2026-12-26-rtl-mends-run.rst`). To rebuild
 release 1.1, check out b9c1ee7 and follow *Rebuilding and checking* there.
 
@@ -201,7 +205,10 @@ comparison judges each new netlist against the RTL of its commit.
   it (at most 0.5 ns). `eco1` inherits both, and its own scan shift check
   failed: the ECO 1 round left chain 12 forked after
   `u_soft_out.write_data[4]` (two scan inputs on one flip-flop's output),
-  which the round's scan stitch has not been read for yet. The release
+  which the round's scan stitch has not been read for yet. The repair stage
+  now splits delay cells over 4 clock pins and pulls early port registers
+  toward the mean; a trial on 2c10be1's final database passed the clock
+  checks, and the next run of record must confirm it. The release
   figures of the new workload (power, the 8-tap figure, enable duties) come
   from the next run of record.
 - The base's setup (+0.321 ns at 2c10be1, +0.103 ns in release 1.1) is below
