@@ -185,6 +185,10 @@ After release 1.1: RTL mends and the new workload frame
   the base's clock checks (useful-skew cells over the clock slew limit, two
   chain-end registers over the port skew limit) and passed every other check;
   no release was made (``2026-12-26-rtl-mends-run.rst``).
+- The repair stage splits delay cells over 4 clock pins and pulls early port
+  registers toward the mean (9364c3f); rerun on 2c10be1's final database it
+  passed sign-off's slack, clock and electrical checks. Not yet through a run
+  of record.
 
 CI run time
 -----------
