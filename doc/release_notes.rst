@@ -53,9 +53,9 @@ empty ``build/``, gave SIGNOFF FAIL on the base, on sign-off's clock checks
 alone: 14 clock pins behind two useful-skew delay cells over the 150 ps slew
 limit (163.8 ps), and two chain-end registers 0.533 ns ahead of the
 registers' mean (at most 0.5 ns). Its setup read +0.321 ns and its hold
-+0.064 ns, and its power at the new workload 76.4 mW. ``eco1`` failed the
-same clock checks and its own scan shift check (chain 12 forked by the ECO 1
-round).
++0.064 ns, and its power at the new workload 76.4 mW. ``eco1`` and ``eco2``
+failed the same clock checks and their own scan shift check (chain 12 forked
+by the ECO 1 round).
 ``make release`` was not run. Release 1.1 stays the delivered release
 (``runs/2026-12-26-rtl-mends-run.rst``).
 

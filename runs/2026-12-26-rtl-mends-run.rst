@@ -88,7 +88,12 @@ eco1               2,640    351 cells added and moved
 eco2_synth         135
 signoff_eco1       1,756    beside the ECO 2 round
 eco2               1,771    18 cells added and moved
+signoff_eco2       1,743
 =================  =======  ===================================================
+
+It ended at 23:52:11 UTC, 4 h 25 min after it started, with
+``signoff: FAIL in base/signoff eco1/scan-shift eco1/signoff eco2/scan-shift
+eco2/signoff``.
 
 The tree stage took 50 minutes, against 31 (at 5 threads) in the trial of
 this flow from fd1520e's placement: its setup repair to the 0.45 ns target
@@ -98,9 +103,7 @@ Verdicts (``build/signoff_logs/VARIANT/signoff.log``)::
 
    SIGNOFF FAIL iapetus_dfe (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL iapetus_dfe_eco1 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
-
-The ``eco2`` round added 18 cells (setup +0.152 ns, hold +0.061 ns on its own
-extraction); its sign-off run is not in this record.
+   SIGNOFF FAIL iapetus_dfe_eco2 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
 
 The base failed ``clocks`` and passed every other check::
 
@@ -110,9 +113,9 @@ The base failed ``clocks`` and passed every other check::
 
 The own checks passed on the base: four-state on the synthesized and final
 netlists, ``scan-shift`` (16 chains, 11,534 flip-flops, 13 of 13 memories held
-disabled) and ``check-floorplan`` (8 of 8). ``eco1`` failed the same clock
-items (0.5336 ns, 163.82 ps), which it takes over from the base, and its own
-``scan-shift`` failed::
+disabled) and ``check-floorplan`` (8 of 8). ``eco1`` and ``eco2`` failed the
+same clock items (0.5336 and 0.5337 ns, 163.82 ps), which they take over from
+the base, and their own ``scan-shift`` failed (``eco2`` starts from ``eco1``)::
 
    scan-shift: netlist chain 12 forks after \u_soft_out.write_data[4]$_DFF_P_
    scan-shift: chain 12 BROKEN, shifts through 763 flip-flops, its netlist trace does not close
@@ -120,8 +123,7 @@ items (0.5336 ns, 163.82 ps), which it takes over from the base, and its own
 In ``eco1/6_final.v`` the round's buffer ``eco1_buffer_585``, on the output of
 ``u_soft_out.write_data[4]``, drives the scan inputs of both
 ``g_lane[0].u_lane.new_symbol[7]`` and ``g_lane[0].u_lane.old_i[3]``. Release
-1.1's round passed this check with the same patch; how the round's scan stitch
-came to join two chain links here was not read.
+1.1's round passed this check with the same patch.
 
 Causes
 ------
@@ -145,6 +147,18 @@ before the step, but not from being left ahead of the mean that the step
 itself moves. The trial of this flow, from fd1520e's placement, had the port
 registers within 0.326 ns.
 
+Scan chain 12. The round's patch (``eco1_edits.txt``) puts the new flip-flop
+``new_symbol[7]`` after ``write_data[4]`` and before ``old_i[3]``, as its log
+says, and then connects both scan inputs to ``eco1_net_586``, the output of a
+new buffer on ``write_data[4]``. ``buffer_fanout`` in ``eco_patch.py`` gives
+each net over the fanout limit a buffer tree. Its list of old loads left out
+only the pins that the patch's logic moves, not those of the scan links, so
+``old_i[3]``'s scan input still counted on ``write_data[4]``'s full net, was
+taken as the old load nearest the new ones onto the tree, and lost the edit
+that joined it to ``new_symbol[7]``. The functional proof of the round holds
+``scan_en`` at 0 and does not see scan links. The head counts every pin that
+any edit connects as gone from its old net.
+
 Timing. Setup and hold passed, but the setup stays under release 1.0's. The
 tree stage's flow view read -0.06 ns at its end: its last hold repair, run
 with the test inputs free, in which view setup already reads -6.67 ns on the
@@ -157,22 +171,22 @@ extraction read +0.324 ns before the repair stage and +0.321 ns after it
 Sign-off figures (``build/signoff/NAME/report.json``), beside release 1.1's
 run of record:
 
-==========================  =================  =================  ================
-Figure                      Release 1.1 base   2c10be1 base       2c10be1 ``eco1``
-==========================  =================  =================  ================
-setup, func, slow           +0.103 ns          +0.321 ns          +0.152 ns
-setup, func, typical, fast  +1.551, +1.971 ns  +1.470, +1.937 ns  not read
-hold, fast                  +0.032 ns          +0.064 ns          +0.061 ns
-port skew, worst            within 0.5 ns      0.533 ns           0.534 ns
-clock slew, typical         71.2 ps            163.8 ps           163.8 ps
-power                       74.513 mW          76.369 mW          76.650 mW
-clock, sequential           20.42, 32.33 mW    21.92, 32.41 mW    not read
-combinational, SRAMs        10.85, 10.91 mW    11.07, 10.97 mW    not read
-cell area                   1.424 mm2          1.435 mm2          1.443 mm2
-IR drop, worst rail         0.077%             0.070%             not read
-ECO cells (``eco_cells``)   n/a                n/a                354
-8-tap figure                15,547             18,055             18,055
-==========================  =================  =================  ================
+==========================  =================  =================  ================  ================
+Figure                      Release 1.1 base   2c10be1 base       2c10be1 ``eco1``  2c10be1 ``eco2``
+==========================  =================  =================  ================  ================
+setup, func, slow           +0.103 ns          +0.321 ns          +0.152 ns         +0.152 ns
+setup, func, typical, fast  +1.551, +1.971 ns  +1.470, +1.937 ns  not read          not read
+hold, fast                  +0.032 ns          +0.064 ns          +0.061 ns         +0.061 ns
+port skew, worst            within 0.5 ns      0.533 ns           0.534 ns          0.534 ns
+clock slew, typical         71.2 ps            163.8 ps           163.8 ps          163.8 ps
+power                       74.513 mW          76.369 mW          76.650 mW         76.663 mW
+clock, sequential           20.42, 32.33 mW    21.92, 32.41 mW    not read          not read
+combinational, SRAMs        10.85, 10.91 mW    11.07, 10.97 mW    not read          not read
+cell area                   1.424 mm2          1.435 mm2          1.443 mm2         1.444 mm2
+IR drop, worst rail         0.077%             0.070%             not read          not read
+ECO cells (``eco_cells``)   n/a                n/a                354               18
+8-tap figure                15,547             18,055             18,055            18,055
+==========================  =================  =================  ================  ================
 
 The power is that of the new workload, whose frame 0 visits every tap-row, so
 it does not compare one to one with release 1.1's.
@@ -222,6 +236,6 @@ What was not run or stays open
   skew on this layout but has not been through a run of record. The tree
   stage still chooses its useful-skew cells on the constraints' 0.5 ns slew
   and moves the mean without regard to the registers it leaves.
-- ``eco1``'s forked scan chain was not read further than the netlist.
+- The mend of ``eco_patch.py`` has not yet run in an ECO round.
 - The base's setup (+0.321 ns) is still below release 1.0's +0.395 ns. Hold
   (+0.064 ns) is above release 1.0's +0.051 ns.

@@ -1424,7 +1424,9 @@ def buffer_fanout(patch, edits, places, database):
     for edit in edits:
         if is_load(edit[0], edit[1]):
             nets.setdefault(edit[2], []).append(edit)
-    moved = {(owner, pin) for owner, pin, _ in patch.connects}
+    # A pin that any edit connects leaves its old net, scan links included: counted as an old load there, it
+    # could be taken onto that net's buffer tree and so lose its own edit (eco1 at 2c10be1 joined two scan inputs)
+    moved = {(plain(edit[0]), edit[1]) for edit in edits}
     for net, new_loads in sorted(nets.items()):
         old_loads = [(owner, pin) for owner, pin in database.loads.get(net, [])
                      if owner != "port" and not database.is_diode(owner) and (owner, pin) not in moved]

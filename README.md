@@ -46,9 +46,9 @@ SIGNOFF_ARGS=--record` at **2c10be1**, in one fresh clone with an empty
 two useful-skew delay cells give 14 clock pins 163.8 ps of slew (at most
 150 ps at the typical corner), and two registers at chain ends take the
 clock 0.533 ns ahead of the registers' mean (at most 0.5 ns). Both ECO
-scripts applied unchanged; `eco1` (351 cells added and moved) failed the same
-clock checks, and its own scan shift check found chain 12 forked after
-`u_soft_out.write_data[4]`. The `eco2` round added 18 cells.
+scripts applied unchanged; `eco1` (351 cells added and moved) and `eco2` (18)
+failed the same clock checks, which they take over from the base, and their
+own scan shift check found chain 12 forked after `u_soft_out.write_data[4]`.
 The head adds a repair stage step for the two clock checks
 (`flow/scripts/clock_pins.tcl`); rerun on that run's final database, it
 passed sign-off's slack, clock and electrical checks (clock slew 109.4 ps,
@@ -211,6 +211,11 @@ comparison judges each new netlist against the RTL of its commit.
   checks, and the next run of record must confirm it. The release
   figures of the new workload (power, the 8-tap figure, enable duties) come
   from the next run of record.
+- The ECO 1 round's fanout buffering could take a scan input that the round
+  had just moved to a new flip-flop back onto its old net's buffer tree; at
+  2c10be1 it joined `new_symbol[7]` and `old_i[3]` on one link. The head's
+  `eco_patch.py` counts every pin that an edit moves as gone from its old
+  net; this has not yet run in an ECO round.
 - The base's setup (+0.321 ns at 2c10be1, +0.103 ns in release 1.1) is below
   release 1.0's +0.395 ns; hold (+0.064 ns at 2c10be1) is above release 1.0's
   +0.051 ns. The tree stage's last hold repair runs with the test inputs free,
