@@ -49,13 +49,15 @@ clock 0.533 ns ahead of the registers' mean (at most 0.5 ns). Both ECO
 scripts applied unchanged; `eco1` (351 cells added and moved) and `eco2` (18)
 failed the same clock checks, which they take over from the base, and their
 own scan shift check found chain 12 forked after `u_soft_out.write_data[4]`.
-The head adds a repair stage step for the two clock checks
-(`flow/scripts/clock_pins.tcl`); rerun on that run's final database, it
-passed sign-off's slack, clock and electrical checks (clock slew 109.4 ps,
-port skew 0.316 ns, setup +0.229 ns, hold +0.065 ns), and it has not been
-through `make signoff`.
-`make release` was not run (`runs/2026-12-26-rtl-mends-run.rst`). To rebuild
-release 1.1, check out b9c1ee7 and follow *Rebuilding and checking* there.
+`make release` was not run (`runs/2026-12-26-rtl-mends-run.rst`).
+
+After that run the head adds a repair stage step for the two clock checks
+(`flow/scripts/clock_pins.tcl`) and mends the ECO patch's fanout buffering,
+which had joined two scan links. Rerun on that run's final database, the
+repair stage passed sign-off's slack, clock and electrical checks (clock slew
+109.4 ps, port skew 0.316 ns, setup +0.229 ns, hold +0.065 ns). Neither change
+has been through `make signoff`. To rebuild release 1.1, check out b9c1ee7 and
+follow *Rebuilding and checking* there.
 
 The release 1.1 figures below come from its run of record at b9c1ee7, the
 head's from the run at 2c10be1, and release 1.0's from `make signoff` at
