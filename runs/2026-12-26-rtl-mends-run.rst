@@ -236,6 +236,12 @@ What was not run or stays open
   skew on this layout but has not been through a run of record. The tree
   stage still chooses its useful-skew cells on the constraints' 0.5 ns slew
   and moves the mean without regard to the registers it leaves.
-- The mend of ``eco_patch.py`` has not yet run in an ECO round.
+- The mended ``eco_patch.py`` ran one ECO 1 round (``make eco1`` at 10
+  threads) on the repair stage trial's base: its patch joins
+  ``new_symbol[7]`` to ``write_data[4]`` and ``old_i[3]`` to
+  ``new_symbol[7]``'s output, the round added and moved 351 cells, and
+  ``make scan-shift`` on its netlist passed (16 chains, 11,570 flip-flops,
+  chain 12 with 764). That round's sign-off, an ECO 2 round after it and a run
+  of record were not run.
 - The base's setup (+0.321 ns) is still below release 1.0's +0.395 ns. Hold
   (+0.064 ns) is above release 1.0's +0.051 ns.

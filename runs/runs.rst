@@ -98,6 +98,8 @@ Date        RTL         Change                                             Stage
 2026-12-26  925b98a     trial: repair stage again from that run's final   repaired          +0.229    0         +0.065     0         0    5.34 mm2, 49%
             (9364c3f)   stage with the clock pin step; slack, clocks,
                         electrical pass
+2026-12-26  eco1 patch  trial: ECO 1 round on that base with the mended    eco1              not read  not read  not read   n/a       n/a  5.34 mm2
+            (7e856d3)   patch, 351 cells; scan shift passes
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records

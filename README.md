@@ -55,8 +55,9 @@ After that run the head adds a repair stage step for the two clock checks
 (`flow/scripts/clock_pins.tcl`) and mends the ECO patch's fanout buffering,
 which had joined two scan links. Rerun on that run's final database, the
 repair stage passed sign-off's slack, clock and electrical checks (clock slew
-109.4 ps, port skew 0.316 ns, setup +0.229 ns, hold +0.065 ns). Neither change
-has been through `make signoff`. To rebuild release 1.1, check out b9c1ee7 and
+109.4 ps, port skew 0.316 ns, setup +0.229 ns, hold +0.065 ns), and an ECO 1
+round on that base passed `make scan-shift`. Neither change has been through
+`make signoff`. To rebuild release 1.1, check out b9c1ee7 and
 follow *Rebuilding and checking* there.
 
 The release 1.1 figures below come from its run of record at b9c1ee7, the
@@ -217,7 +218,9 @@ comparison judges each new netlist against the RTL of its commit.
   had just moved to a new flip-flop back onto its old net's buffer tree; at
   2c10be1 it joined `new_symbol[7]` and `old_i[3]` on one link. The head's
   `eco_patch.py` counts every pin that an edit moves as gone from its old
-  net; this has not yet run in an ECO round.
+  net. An ECO 1 round with it on the repair stage trial's base (10 threads)
+  added and moved 351 cells, and `make scan-shift` on its netlist passed all
+  16 chains (11,570 flip-flops, chain 12 with 764); its sign-off was not run.
 - The base's setup (+0.321 ns at 2c10be1, +0.103 ns in release 1.1) is below
   release 1.0's +0.395 ns; hold (+0.064 ns at 2c10be1) is above release 1.0's
   +0.051 ns. The tree stage's last hold repair runs with the test inputs free,
