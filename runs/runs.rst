@@ -95,7 +95,7 @@ Date        RTL         Change                                             Stage
             (2c10be1)   scan shift (chain 12 forked) fail; 76.7 mW
 2026-12-26  eco2 patch  ECO 2 round of that run, 18 cells; clocks and      eco2              +0.152    0         +0.061     n/a       0    5.34 mm2, 49%
             (2c10be1)   scan shift fail; 76.7 mW
-2026-12-26  925b98a     trial: repair stage again from that run's final   repaired          +0.229    0         +0.065     0         0    5.34 mm2, 49%
+2026-12-26  925b98a     trial: repair stage again from that run's final    repaired          +0.229    0         +0.065     0         0    5.34 mm2, 49%
             (9364c3f)   stage with the clock pin step; slack, clocks,
                         electrical pass
 2026-12-26  eco1 patch  trial: ECO 1 round on that base with the mended    eco1              not read  not read  not read   n/a       n/a  5.34 mm2
