@@ -226,4 +226,6 @@ e5fe013       629 s     at the lowest priority beside a 12-thread global routing
 2c10be1       908 s     at the lowest priority beside the clock tree stage of
                         ``make signoff`` at 2c10be1, with the two-lane bench added
 9de2861       893 s     at the lowest priority beside a trial ECO 1 round
+b8c78c1       795 s     at the lowest priority beside the first 20 minutes of a run of
+                        ``make signoff`` at b8c78c1
 ============  ========  ===========================================================

@@ -160,7 +160,7 @@ proof, the testbench at two lanes (`make bench-two-lanes`) and `signoff run
 signoff/iapetus_dfe.toml --only lock,design,bench,mutants,coverage`; its layout part runs the flow through
 global placement with its constraint, macro and supply checks, `signoff run
 --early` on that placement, and `scripts/check_floorplan.tcl` on a legalized
-copy. From a fresh clone of 9de2861 with an empty `HOME`, CI passed in 893 s
+copy. From a fresh clone of b8c78c1 with an empty `HOME`, CI passed in 795 s
 at the lowest priority beside a flow run, within the aim of 20 minutes;
 `runs/history.rst` lists every CI time.
 
