@@ -121,7 +121,7 @@ final: $(FLOW_RESULTS)/6_final.odb
 # its capacitance or slew limit, or setup or hold is missed, does a second pass run from the first pass's result, with
 # timing repair and the capacitance edits but no repair_design.
 REPAIR_INPUTS = $(FLOW_DIR)/repair.mk $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_capacitance.tcl \
-    $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/port_registers.tcl \
+    $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/port_registers.tcl $(FLOW_SCRIPTS)/endpoint_skew.tcl \
     $(FLOW_SCRIPTS)/repair_check.tcl $(FLOW_SCRIPTS)/sram_pin_limits.tcl
 REPAIR_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/iapetus_dfe/repair
 REPAIR_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/iapetus_dfe/repair

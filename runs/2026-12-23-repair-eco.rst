@@ -23,20 +23,20 @@ and structure.
 Detailed routing of the touched nets took 20 minutes, and each of the two
 antenna rounds that followed another 20, so the stage took 67 minutes.
 
-==========================  ==========================  ==========================
-Figure                      Second route                After the repair stage
-==========================  ==========================  ==========================
-setup, func, slow           -0.138 ns, 8 endpoints      -0.145 ns, 5 endpoints
-setup TNS, func, slow       -0.95 ns                    -0.39 ns
-hold, every mode and corner -0.087 ns slow, -0.059 fast +0.048 ns, no miss
-slew                        31 pins over (slow)         none
-capacitance                 18 pins over (slow)         4 pins over (slow), 2 (typ)
-fanout                      ``clkbuf_0_pclk`` 16        none
-routing, antenna            pass                        pass
-placement, parasitics       pass                        pass
-equiv, structure            pass                        pass
-cell area                   1.5346 mm2                  1.5417 mm2
-==========================  ==========================  ==========================
+=============================  =============================  ============================
+Figure                         Second route                   After the repair stage
+=============================  =============================  ============================
+setup, func, slow              -0.138 ns, 8 endpoints         -0.145 ns, 5 endpoints
+setup TNS, func, slow          -0.95 ns                       -0.39 ns
+hold, every mode and corner    -0.087 ns slow, -0.059 fast    +0.048 ns, no miss
+slew                           31 pins over (slow)            none
+capacitance                    18 pins over (slow)            4 pins over (slow), 2 (typ)
+fanout                         ``clkbuf_0_pclk`` 16           none
+routing, antenna               pass                           pass
+placement, parasitics          pass                           pass
+equiv, structure               pass                           pass
+cell area                      1.5346 mm2                     1.5417 mm2
+=============================  =============================  ============================
 
 The capacitance misses left are ``fanout22570/X`` (357.1 fF against 300) and
 an SRAM output, ``u_frame_loader.g_bank[3].u_bank.u_macro/A_DOUT[18]`` (76.3

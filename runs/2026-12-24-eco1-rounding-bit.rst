@@ -39,7 +39,7 @@ proved by ``make eco-midpoint-proof``.
 ===========================================================================  =========
 Form                                                                         New cells
 ===========================================================================  =========
-fe3c788: comparison of ``new`` and ``x_old``, carry after it                265
+fe3c788: comparison of ``new`` and ``x_old``, carry after it                 265
 three midpoints from ``x_old`` and ``delta`` (inside, at L, at -L), the      484
 clamp's own comparisons select
 the same with one adder and a carry in for the inside case                   450

@@ -100,6 +100,9 @@ Date        RTL         Change                                             Stage
                         electrical pass
 2026-12-26  eco1 patch  trial: ECO 1 round on that base with the mended    eco1              not read  not read  not read   n/a       n/a  5.34 mm2
             (7e856d3)   patch, 351 cells; scan shift passes
+2026-12-27  925b98a     trial: repair stage again from 2c10be1's final     repaired          +0.458    0         +0.057     0         0    5.34 mm2, 49%
+            (head)      stage with the endpoint skew step, 13 cells;
+                        slack, clocks, electrical pass
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
 Records
@@ -148,6 +151,9 @@ The runs that decided something have a record of their own:
 * Two RTL mends and the workload's new frame 0: the faults, the runs that show
   them, and make signoff at 2c10be1, whose base failed sign-off's clock checks
   (``2026-12-26-rtl-mends-run.rst``)
+* Useful skew at the worst endpoints after routing: the lane's partial sums and
+  a repair stage trial of the endpoint skew step
+  (``2026-12-27-endpoint-skew-trial.rst``)
 
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light

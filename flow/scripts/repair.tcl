@@ -202,9 +202,15 @@ set setup_slack [worst_slack -max]
 if {$setup_slack < $::env(REPAIR_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 -sequence sizeup -verbose
 }
+
+# Give the endpoints that sizing left under the margin a delay cell in front of their clock pins
+source $::env(FLOW_DIR)/scripts/endpoint_skew.tcl
+# The resizer's running worst slack can keep values from the cells tried (-12.6 ns on a trial where no pin read
+# below +0.43 ns), so the worst path is searched again.
+set setup_after [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_progress "after setup repair, from [format %.3f $setup_slack] ns"
+repair_progress "after setup repair and endpoint skew, from [format %.3f $setup_slack] to [format %.3f $setup_after] ns"
 
 # Repair hold with the test inputs free
 set hold_slack [worst_slack -min]
