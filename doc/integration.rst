@@ -88,30 +88,32 @@ and ``pclk`` carry the block's clock insertion delay as minimum and maximum
 clock tree paths. ``VDD`` and ``VSS`` are pg pins.
 
 The clock arrival inside the block is large, so balance your clock tree
-against it. The figures below are release 1.1's, from ``make views`` on the
-databases of its run of record at b9c1ee7
-(``runs/2026-12-26-release-1.1.rst``). The earliest and latest sinks are the
+against it. The figures below are release 1.2's, from ``make views`` on the
+databases of its run of record at b8c78c1
+(``runs/2026-12-27-release-1.2.rst``). The earliest and latest sinks are the
 minimum and maximum clock tree paths (rising clock) of each corner's timing
 model of the base, and the registers' mean is the point that the port budgets
-count from. The revisions keep the base's clock tree; their ``clk`` means differ from
-the base's by at most 3 ps.
+count from (sign-off's figure of the base). The revisions keep the base's
+clock tree; their ``clk`` means differ from the base's by at most 2 ps.
 
 =====================  ==============  ==============  ==============
 ``clk`` arrival        slow            typical         fast
 =====================  ==============  ==============  ==============
-earliest sink          1.736 ns        1.144 ns        0.815 ns
-latest sink            3.540 ns        2.270 ns        1.583 ns
-registers' mean        2.990 ns        1.906 ns        1.308 ns
+earliest sink          1.803 ns        1.168 ns        0.806 ns
+latest sink            4.114 ns        2.626 ns        1.822 ns
+registers' mean        3.068 ns        1.953 ns        1.340 ns
 =====================  ==============  ==============  ==============
 
-``pclk`` arrives at its registers after 0.39 ns at the slow corner (0.25 ns
-typical, 0.18 ns fast). The own clock tree report on the same database puts
-the ``clk`` registers between 2.464 and 3.748 ns at the slow corner (1.065
-and 1.642 ns fast; the latest are eight flip-flops delayed for useful skew)
-and the SRAM clock pins between 1.942 and 2.236 ns (0.873 and 0.988 ns fast).
-Release 1.0's tree was shallower: its registers' mean ``clk`` arrival was
-2.669 ns slow, 1.706 ns typical and 1.176 ns fast, so a chip balanced to
-release 1.0 needs its tree balanced again.
+``pclk`` arrives at its registers after 0.37 ns on average at the slow
+corner (0.24 ns typical, 0.16 ns fast). The own clock tree report on the same
+database puts the ``clk`` registers between 2.380 and 4.320 ns at the slow
+corner (1.029 and 1.880 ns fast; the latest are flip-flops behind the clock
+tree stage's useful-skew delay cells) and the SRAM clock pins between 2.007
+and 2.364 ns (0.864 and 1.031 ns fast). The model's latest sink (4.114 ns) lies
+under the report's latest register (4.320 ns); the two were not reconciled. Release 1.1's
+registers' mean ``clk`` arrival was 2.990 ns slow, 1.906 ns typical and
+1.308 ns fast, and release 1.0's 2.669, 1.706 and 1.176 ns, so a chip
+balanced to an earlier release needs its tree balanced again.
 
 Netlist, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,13 +143,13 @@ uses the Metal1 rails, Metal5 stripes and the TopMetal1 stripes, and the SRAMs
 are fed from Metal5 or from the TopMetal1 stripes that cross them.
 
 Static IR drop is limited to 3% of the supply on each rail, and the drops of
-the block and the chip add. Release 1.1's run of record at b9c1ee7
-(``runs/2026-12-26-release-1.1.rst``) read a drop inside the block of 0.068%
-on ``VSS`` (0.82 mV) and 0.077% on ``VDD`` (0.92 mV) on the base, ``eco1``
-and ``eco2`` alike, at 74.5 to 74.8 mW. These figures assume an ideal feed:
-every TopMetal1 supply pin of the block held at the supply voltage. Your grid
-therefore has 2.93% of the supply on ``VSS`` and 2.92% on ``VDD`` for its own
-drop, measured up to the block's TopMetal1 pins. Feeding only some of the
+the block and the chip add. Release 1.2's run of record at b8c78c1
+(``runs/2026-12-27-release-1.2.rst``) read a drop inside the block of
+0.070% on ``VSS`` (0.84 mV) and 0.068% on ``VDD`` (0.82 mV) on the base at
+76.4 mW, and 0.071% on ``VSS`` (0.85 mV) and 0.069% on ``VDD`` (0.82 mV) on
+``eco1`` and ``eco2`` at 76.7 mW. These figures assume an ideal feed: every TopMetal1
+supply pin of the block held at the supply voltage. Your grid therefore has
+2.92% of the supply on ``VSS`` and 2.93% on ``VDD`` for its own drop, measured up to the block's TopMetal1 pins. Feeding only some of the
 stripes raises the block's own drop above these figures, so check the drop of
 the chip and the block together when your feed is not every stripe.
 
@@ -289,28 +291,29 @@ views therefore differ from the base's only on the paths through the changed
 cells. Use the views of the revision that you build, and never mix the
 netlist of one variant with the parasitics of another.
 
-The figures below come from release 1.1's run of record, ``make signoff``
-and ``make release`` at commit b9c1ee7 in a fresh clone whose ``build/`` was
-empty (``runs/2026-12-26-release-1.1.rst``). The views of all three variants
-were built from its databases by ``make views`` and passed ``make
-check-views`` in the same clone. Both revisions' netlists are proved equal to
-their synthesized netlists by sign-off's ``equiv`` and meet setup and hold at
-every corner; all three variants are signed off with the release bars.
+The figures below come from release 1.2's run of record, ``make signoff``
+and ``make release`` at commit b8c78c1 in a fresh clone whose ``build/`` was
+empty (``runs/2026-12-27-release-1.2.rst``). The views of the base and
+``eco1`` were built from its databases by ``make views`` and passed ``make
+check-views`` in the same clone; ``eco2``'s are not built yet. Both
+revisions' netlists are proved equal to their synthesized netlists by
+sign-off's ``equiv`` and meet setup and hold at every corner; all three
+variants passed ``make signoff``, and ``make release`` is running.
 
 ===================================  ====================  ====================  ====================  ==========================
 Figure                               base                  ``eco1``              ``eco2``              Run
 ===================================  ====================  ====================  ====================  ==========================
-cells added and moved                none                  344 (334 added)       16 (16 added)         sign-off ``frozen``
-setup WNS, func, slow                +0.103 ns             +0.143 ns             +0.143 ns             sign-off
-hold WNS, fast                       +0.032 ns             +0.033 ns             +0.033 ns             sign-off
+cells added and moved                none                  354 (341 added)       18 (18 added)         sign-off ``frozen``
+setup WNS, func, slow                +0.229 ns             +0.188 ns             +0.188 ns             sign-off
+hold WNS, fast                       +0.065 ns             +0.060 ns             +0.060 ns             sign-off
 pins over a slew limit               0                     0                     0                     sign-off
-power at the workload                74.5 mW               74.8 mW               74.8 mW               sign-off
+power at the workload                76.4 mW               76.7 mW               76.7 mW               sign-off
 flip-flops on the scan chains        11,534                11,570                11,572                ``make scan-shift``
 ===================================  ====================  ====================  ====================  ==========================
 
-``eco1`` also puts 15 existing flip-flops behind delay cells of their own on
-their leaves (useful skew), so their clock arrives up to about 0.6 ns after
-their leaf's.
+``eco1`` also puts 12 existing flip-flops (bits of ``dx_word``) behind 7
+delay cells of their own on their leaves (useful skew), so their clock
+arrives after their leaf's by the delay of that cell.
 
 The 36 new flip-flops of ``eco1`` are bit 18 of each change-buffer entry (on
 that entry's gated clock) and four that split sign registers which synthesis

@@ -1,14 +1,13 @@
 Iapetus-DFE release notes
 =========================
 
-Changes after release 1.1, not yet released
---------------------------------------------
+Release 1.2
+-----------
 
-The head mends two faults of the RTL, measures the throughput on an 8-tap
+Release 1.2 mends two faults of the RTL, measures the throughput on an 8-tap
 frame with every tap inside every row, and builds the base with more timing
 margin. The ports, the outline and the register map are those of release 1.1,
-and the revisions' patches apply unchanged. These changes are not in a
-release: the head's ``make signoff`` failed sign-off's clock checks (below).
+and the revisions' patches apply unchanged.
 
 What changed
 ~~~~~~~~~~~~
@@ -26,7 +25,8 @@ What changed
   assertion is not part of the netlist.
 - The workload case's frame 0 has its eight taps at delay 0, so that every tap
   is inside every row, and ``FIGURE frame_cycles_8tap`` reads 18,055 cycles
-  (15,547 on the former frame, which visited 429 of its 512 tap-rows).
+  (15,547 on the former frame, which visited 429 of its 512 tap-rows). The
+  power at the workload is read with this frame.
 - The testbench's ``registers`` run also holds a sample only by a list and a
   copy and expects no ``OVERRUN``, and its ``backpressure`` run also stalls
   the output for less than a row inside rows. ``make bench-two-lanes`` runs
@@ -39,25 +39,82 @@ What changed
   budgets and skew hold. The scan chains are reordered by leaf before the
   useful skew. After routing, the repair stage only sizes cells, toward
   0.45 ns of setup and 0.07 ns of hold.
+- The repair stage gives each delay cell that drives more than four clock
+  pins a clone for each further group of pins, so that no clock pin is over
+  sign-off's slew limit, and puts a small cell in front of the clock pin of
+  each port register more than 0.45 ns ahead of the registers' mean.
+- The ECO patch counts every pin that an edit moves, scan links included, as
+  gone from its old net when it buffers a net's fanout, so that no scan input
+  is joined to a second chain.
 - The interface and the specification were corrected where a reader had to
   guess: list dropping after a ``tlast`` error, flags of dropped lists and
   samples, the copy's start latency, how FRAME_CYCLES counts, the reset values
   of STATUS, FRAME_COUNT and FRAME_CYCLES, ``P`` in the row bound, and the
   ``pready`` bounds of APB accesses.
 
-Status
-~~~~~~
+The clock tree is new, so the block's clock arrival and its timing models
+differ from those of release 1.1 (``doc/integration.rst``, Timing models).
+Integrate release 1.2's views.
 
-``make signoff SIGNOFF_ARGS=--record`` at 2c10be1, in one fresh clone with an
-empty ``build/``, gave SIGNOFF FAIL on the base, on sign-off's clock checks
-alone: 14 clock pins behind two useful-skew delay cells over the 150 ps slew
-limit (163.8 ps), and two chain-end registers 0.533 ns ahead of the
-registers' mean (at most 0.5 ns). Its setup read +0.321 ns and its hold
-+0.064 ns, and its power at the new workload 76.4 mW. ``eco1`` and ``eco2``
-failed the same clock checks and their own scan shift check (chain 12 forked
-by the ECO 1 round).
-``make release`` was not run. Release 1.1 stays the delivered release
+Status of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's run of record is under way. It is ``make signoff
+SIGNOFF_ARGS=--record`` and then ``make release``, both at commit b8c78c1 in
+one fresh clone with an empty ``build/`` (``runs/2026-12-27-release-1.2.rst``).
+``make signoff`` gave SIGNOFF PASS for the base (29 checks), ``eco1`` (30) and
+``eco2`` (30), with every own check passing; ``make release`` is running.
+Until it passes, release 1.1 stays the delivered release.
+
+An earlier run at 2c10be1 failed sign-off's clock checks on all three
+variants and the revisions' own scan shift check; the repair stage's clock
+pin step and the ECO patch's fanout mend above mend those causes
 (``runs/2026-12-26-rtl-mends-run.rst``).
+
+=============================  ====================  ====================  ====================  ====================
+Figure                         1.1 base              1.2 base              1.2 ``eco1``          1.2 ``eco2``
+=============================  ====================  ====================  ====================  ====================
+power at the workload          74.5 mW               76.4 mW               76.7 mW               76.7 mW
+clock tree, flip-flops         20.4, 32.3 mW         21.9, 32.4 mW         22.0, 32.5 mW         22.0, 32.5 mW
+SRAMs, other logic, leakage    10.9, 10.8,           11.0, 11.1,           11.0, 11.3,           11.0, 11.3,
+                               0.022 mW              0.023 mW              0.023 mW              0.023 mW
+setup WNS, func, slow          +0.103 ns             +0.229 ns             +0.188 ns             +0.188 ns
+hold WNS, fast                 +0.032 ns             +0.065 ns             +0.060 ns             +0.060 ns
+pins over a limit              0                     0                     0                     0
+cell area                      1.424 mm2             1.435 mm2             1.443 mm2             1.444 mm2
+worst clock pin slew, typ      71.2 ps               109.4 ps              109.4 ps              109.4 ps
+clock gates                    165                   165                   165                   165
+tie cells (final netlist)      5,705                 5,654                 5,659                 5,659
+delay cells (final netlist)    1,936                 1,987                 2,001                 2,001
+ECO cells added and moved      n/a                   n/a                   354                   18
+IR drop, worst rail            0.077%                0.070%                0.071%                0.071%
+8-tap frame (cycles)           15,547                18,055                18,055                18,055
+sign-off verdict               SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
+release bars                   SIGNOFF PASS          running               running               running
+=============================  ====================  ====================  ====================  ====================
+
+The 1.1 figures come from its run of record at b9c1ee7
+(``runs/2026-12-26-release-1.1.rst``), with the former workload frame 0; the
+1.2 figures from the run of record at b8c78c1, with the new one.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The base's setup (+0.229 ns) is met but lies below release 1.0's
+  +0.395 ns; hold (+0.065 ns) is above release 1.0's +0.051 ns. The worst
+  endpoints are the lane's partial sums, which sizing after routing does not
+  move. After b8c78c1 the repair stage gives them delay cells in front of
+  their clock pins; a trial of that stage reached +0.458 ns
+  (``runs/2026-12-27-endpoint-skew-trial.rst``), but no run of record holds it.
+- ``eco1`` puts 12 existing flip-flops behind 7 useful-skew delay cells of
+  their own on their leaves, which its ``[frozen]`` table excepts by name.
+- In both revisions the output of the new flip-flop
+  ``g_lane[0].u_lane.new_symbol[7]`` carries 297.3 fF at the slow corner,
+  within 1% of its 300 fF limit.
+- The tree builder leaves 1,042 cells without a sink (2.6 mW at typical) and
+  balances the gated branches with chains of ``sg13g2_buf_16``.
+- The open items of release 1.0 below still hold, but for the second:
+  ``make signoff`` and ``make release`` of release 1.2 ran at one commit.
 
 Release 1.1
 -----------

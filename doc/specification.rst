@@ -374,7 +374,8 @@ case, whose eight taps all have delay 0, so every tap is inside every row.
 its last soft symbol, with the tap list offered right after the frame, the
 output always ready and the detector idle before. At one lane the run prints
 ``N`` = 18,055, within the 18,176 cycles of the table's one-sweep 8-tap row
-(the bench run of ``make signoff`` at 2c10be1).
+(the bench run of ``make signoff`` at b8c78c1, release 1.2's run of
+record).
 
 Frames and tap lists
 --------------------

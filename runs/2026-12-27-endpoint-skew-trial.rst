@@ -14,7 +14,7 @@ step, rerun on 2c10be1's final database; ``2026-12-26-rtl-mends-run.rst``)
 read +0.229 ns of setup at the slow corner, with 8 endpoints under +0.395 ns
 and 13 under the repair stage's 0.45 ns target. Every one of the 13 is a
 partial sum of the lane (``g_lane[0].u_lane.partial_i`` and ``partial_q``),
-reached from ``scale_acc_i`` through about 50 levels of logic. Read in
+reached from ``scale_acc_i`` (54 cells on the worst path). Read in
 OpenSTA on that database with sign-off's slow and fast parasitics (3 threads,
 ``find_timing_paths``, each pin's ``slack_max`` and ``slack_min``), the
 paths that these registers launch had 5.38 to 6.08 ns to spare, and hold

@@ -1,7 +1,7 @@
 Build history
 =============
 
-Iapetus-DFE reached releases 1.0 and 1.1 through the runs listed in ``runs.rst``. The
+Iapetus-DFE reached releases 1.0, 1.1 and 1.2 through the runs listed in ``runs.rst``. The
 steps that closed each part of the design are kept here with the commits that
 made them, together with the lane count decision and the CI run times.
 
@@ -17,7 +17,7 @@ specification allows after trial synthesis
 cycles, frames of up to four taps get two sweeps (``SWEEP_CFG`` resets to 4),
 and an 8-tap frame gets one sweep. With every tap inside every row (frame 0 of
 the workload case) it ends in 18,055 cycles, within the 18,176 that the
-specification derives (``make signoff`` at 2c10be1). With 11 or 12
+specification derives (release 1.2's run of record at b8c78c1). With 11 or 12
 taps and a small guard, one sweep overruns the 205 us frame period. The sample
 port then holds off the front end and ``STATUS.OVERRUN`` is set.
 
@@ -169,8 +169,8 @@ After release 1.1: setup and hold margin
   ``2026-12-26-timing-margin.rst``). The head carries this flow, and its
   ``make signoff`` at 2c10be1 is below.
 
-After release 1.1: RTL mends and the new workload frame
--------------------------------------------------------
+Release 1.2: RTL mends and the new workload frame
+-------------------------------------------------
 
 - ``STATUS.OVERRUN`` no longer counts the cycle in which a frame's copy
   begins, and the row-time assertion exempts exactly the rows that the output
@@ -187,8 +187,22 @@ After release 1.1: RTL mends and the new workload frame
   no release was made (``2026-12-26-rtl-mends-run.rst``).
 - The repair stage splits delay cells over 4 clock pins and pulls early port
   registers toward the mean (9364c3f); rerun on 2c10be1's final database it
-  passed sign-off's slack, clock and electrical checks. Not yet through a run
-  of record.
+  passed sign-off's slack, clock and electrical checks. The ECO patch counts
+  every pin that an edit moves as gone from its old net (7e856d3), which
+  mends the forked scan chain.
+- Release 1.2's run of record, ``make signoff SIGNOFF_ARGS=--record`` and
+  ``make release`` at b8c78c1 in one fresh clone, gave SIGNOFF PASS for the base, ``eco1`` and ``eco2`` in ``make
+  signoff``; ``make release`` is running
+  (``2026-12-27-release-1.2.rst``).
+
+After release 1.2
+-----------------
+
+- The base's worst endpoints, the lane's partial sums, get a delay cell in
+  front of their clock pins in the repair stage after sizing (e642c2b). A
+  trial of the repair stage with it reached setup +0.458 ns and hold
+  +0.057 ns at sign-off (``2026-12-27-endpoint-skew-trial.rst``). Not yet
+  through a run of record.
 
 CI run time
 -----------

@@ -100,8 +100,14 @@ Date        RTL         Change                                             Stage
                         electrical pass
 2026-12-26  eco1 patch  trial: ECO 1 round on that base with the mended    eco1              not read  not read  not read   n/a       n/a  5.34 mm2
             (7e856d3)   patch, 351 cells; scan shift passes
+2026-12-27  925b98a     release 1.2's make signoff from an empty build/;   repaired          +0.229    0         +0.065     0         0    5.34 mm2, 49%
+            (b8c78c1)   clock pin step; 76.4 mW; SIGNOFF PASS
+2026-12-27  eco1 patch  ECO 1 round of that run, 351 cells; 76.7 mW;       eco1              +0.188    0         +0.060     n/a       0    5.34 mm2, 49%
+            (b8c78c1)   SIGNOFF PASS
+2026-12-27  eco2 patch  ECO 2 round of that run, 18 cells; 76.7 mW;        eco2              +0.188    0         +0.060     n/a       0    5.34 mm2, 49%
+            (b8c78c1)   SIGNOFF PASS
 2026-12-27  925b98a     trial: repair stage again from 2c10be1's final     repaired          +0.458    0         +0.057     0         0    5.34 mm2, 49%
-            (head)      stage with the endpoint skew step, 13 cells;
+            (e642c2b)   stage with the endpoint skew step, 13 cells;
                         slack, clocks, electrical pass
 ==========  ==========  =================================================  ================  ========  ========  =========  ========  ===  ===============
 
@@ -151,6 +157,9 @@ The runs that decided something have a record of their own:
 * Two RTL mends and the workload's new frame 0: the faults, the runs that show
   them, and make signoff at 2c10be1, whose base failed sign-off's clock checks
   (``2026-12-26-rtl-mends-run.rst``)
+* Release 1.2: make signoff and make release at b8c78c1 in one fresh clone,
+  the views, the clock tree and gating reports and the pictures
+  (``2026-12-27-release-1.2.rst``)
 * Useful skew at the worst endpoints after routing: the lane's partial sums and
   a repair stage trial of the endpoint skew step
   (``2026-12-27-endpoint-skew-trial.rst``)
@@ -158,7 +167,7 @@ The runs that decided something have a record of their own:
 The picture of the latest placed design (``iapetus_dfe_placed.png``) is drawn
 by ``make -f flow/flow.mk picture``. It shows cells in grey, macros in light
 blue with their Metal4 supply bars, and the TopMetal1 straps in orange. Both
-pictures are of release 1.1's run of record at b9c1ee7. The routed picture
+pictures are of release 1.2's run of record at b8c78c1. The routed picture
 (``iapetus_dfe_routed.png``, the base's repair stage) is drawn with ``PICTURE_RESULTS=build/flow/results/ihp-sg13g2/iapetus_dfe/repair
 PICTURE_STAGE=6_final PICTURE_NAME=routed``; there the grey includes the
 filler cells and the blue Metal4 holds signal wires as well.
