@@ -213,7 +213,7 @@ comparison judges each new netlist against the RTL of its commit.
   their own on their leaves; its `[frozen]` table excepts them by name.
 - In both revisions the output of the ECO 1 flip-flop
   `g_lane[0].u_lane.new_symbol[7]` carries 297.3 fF at the slow corner, within
-  1% of its 300 fF limit; the round's repair leaves it there.
+  1% of its 300 fF limit.
 - The kit's extra DRC rules are not run, as a release of over 10,000 cells
   leaves them out, and no density check is made, since no metal fill is
   inserted.
@@ -229,6 +229,6 @@ comparison judges each new netlist against the RTL of its commit.
   1.12 and 0.88.
 - The IR drop is read with an ideal feed over every TopMetal1 supply pin; no
   chip-level feed pattern was run.
-- The cells take 1.42 mm2 against the plan's 0.65 to 0.85 mm2, so the core is
+- The cells take 1.44 mm2 against the plan's 0.65 to 0.85 mm2, so the core is
   5.34 mm2 rather than about 4.0 mm2; the SRAM input registers' distance to
   the pins (up to 1.15 mm in release 1.0) was not measured again.
