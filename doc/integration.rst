@@ -293,12 +293,11 @@ netlist of one variant with the parasitics of another.
 
 The figures below come from release 1.2's run of record, ``make signoff``
 and ``make release`` at commit b8c78c1 in a fresh clone whose ``build/`` was
-empty (``runs/2026-12-27-release-1.2.rst``). The views of the base and
-``eco1`` were built from its databases by ``make views`` and passed ``make
-check-views`` in the same clone; ``eco2``'s are not built yet. Both
-revisions' netlists are proved equal to their synthesized netlists by
-sign-off's ``equiv`` and meet setup and hold at every corner; all three
-variants passed ``make signoff``, and ``make release`` is running.
+empty (``runs/2026-12-27-release-1.2.rst``). The views of all three variants
+were built from its databases by ``make views`` and passed ``make
+check-views`` in the same clone. Both revisions' netlists are proved equal to
+their synthesized netlists by sign-off's ``equiv`` and meet setup and hold at
+every corner; all three variants are signed off with the release bars.
 
 ===================================  ====================  ====================  ====================  ==========================
 Figure                               base                  ``eco1``              ``eco2``              Run

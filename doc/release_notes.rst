@@ -59,12 +59,14 @@ Integrate release 1.2's views.
 Status of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's run of record is under way. It is ``make signoff
+Release 1.2 is signed off. Its run of record is ``make signoff
 SIGNOFF_ARGS=--record`` and then ``make release``, both at commit b8c78c1 in
 one fresh clone with an empty ``build/`` (``runs/2026-12-27-release-1.2.rst``).
 ``make signoff`` gave SIGNOFF PASS for the base (29 checks), ``eco1`` (30) and
-``eco2`` (30), with every own check passing; ``make release`` is running.
-Until it passes, release 1.1 stays the delivered release.
+``eco2`` (30), with every own check passing; ``make release`` gave SIGNOFF
+PASS with the release bars for all three, nothing pending. The views of the
+three variants were built from that run's databases and passed ``make
+check-views``.
 
 An earlier run at 2c10be1 failed sign-off's clock checks on all three
 variants and the revisions' own scan shift check; the repair stage's clock
@@ -90,7 +92,7 @@ ECO cells added and moved      n/a                   n/a                   354  
 IR drop, worst rail            0.077%                0.070%                0.071%                0.071%
 8-tap frame (cycles)           15,547                18,055                18,055                18,055
 sign-off verdict               SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
-release bars                   SIGNOFF PASS          running               running               running
+release bars                   SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
 =============================  ====================  ====================  ====================  ====================
 
 The 1.1 figures come from its run of record at b9c1ee7

@@ -150,19 +150,39 @@ cells), and 18 for ``eco2``. ``frozen`` passed on both revisions.
 make release at b8c78c1
 -----------------------
 
-``make release`` was started in the same clone at 06:03:53 UTC, with nothing
-changed since ``make signoff`` but the figures that it wrote to
-``runs/signoff.csv``. It is running.
+Started 06:03:53 UTC on 2026-12-27 in the same clone, with nothing changed
+since ``make signoff`` but the figures that it wrote to ``runs/signoff.csv``;
+ended 07:29:32 UTC (1 h 26 min). ``make release`` first wrote the revisions' patched copies
+(the same RTL and bench as the rounds read), then ran ``signoff run
+--release`` on each variant, one at a time (``build/signoff_logs/release/``)::
+
+   release: base: SIGNOFF PASS iapetus_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release: eco1: SIGNOFF PASS iapetus_dfe_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   release: eco2: SIGNOFF PASS iapetus_dfe_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   release: passed, base eco1 eco2
+
+Nothing was pending (``signoff/pending`` is empty), and ``record`` passed on
+each variant against the figures that ``make signoff`` had written. The release
+runs read the same figures as the sign-off runs: power 76.386, 76.672 and
+76.685 mW, setup +0.2292, +0.1877 and +0.1877 ns, hold +0.0646, +0.0598 and
++0.0600 ns, ``eco_cells`` 354 and 18. ``eco2``'s views were built beside it.
+
+=================  =========  =========  =========
+Figure             base       ``eco1``   ``eco2``
+=================  =========  =========  =========
+minutes            28         30         27
+=================  =========  =========  =========
 
 Views, reports and pictures
 ---------------------------
 
 In the same clone, on the databases of this run:
 
-- ``make views`` and ``make check-views`` for the base (``repair``) and
-  ``eco1``, each while the next sign-off run went on: PASS (layout, func and
-  shift parts) for both; the base's netlist holds 1,235 antenna diodes more
-  than ``6_final.v``. ``eco2``'s views are not built yet.
+- ``make views`` and ``make check-views`` for each variant, one at a time
+  (base and ``eco1`` beside the later sign-off runs, ``eco2`` beside
+  ``make release``), 182, 181 and 204 s with three single-thread jobs each:
+  PASS (layout, func and shift parts) for all three. The netlists hold 1,235,
+  1,728 and 1,772 antenna diodes more than ``6_final.v``.
 - ``make clock-tree-report`` on the base with sign-off's parasitics (below).
 - ``make gating-report`` on the base's final netlist with sign-off's activity
   and power table: 165 clock gates hold 7,199 flip-flops at a mean enable

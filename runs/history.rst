@@ -191,8 +191,8 @@ Release 1.2: RTL mends and the new workload frame
   every pin that an edit moves as gone from its old net (7e856d3), which
   mends the forked scan chain.
 - Release 1.2's run of record, ``make signoff SIGNOFF_ARGS=--record`` and
-  ``make release`` at b8c78c1 in one fresh clone, gave SIGNOFF PASS for the base, ``eco1`` and ``eco2`` in ``make
-  signoff``; ``make release`` is running
+  ``make release`` at b8c78c1 in one fresh clone, gave SIGNOFF PASS for the base, ``eco1`` and ``eco2``, then SIGNOFF PASS
+  with the release bars for all three
   (``2026-12-27-release-1.2.rst``).
 
 After release 1.2
@@ -242,4 +242,5 @@ e5fe013       629 s     at the lowest priority beside a 12-thread global routing
 9de2861       893 s     at the lowest priority beside a trial ECO 1 round
 b8c78c1       795 s     at the lowest priority beside the first 20 minutes of a run of
                         ``make signoff`` at b8c78c1
+bde1781       942 s     at the lowest priority beside ``make release`` at b8c78c1
 ============  ========  ===========================================================

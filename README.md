@@ -26,15 +26,15 @@ picture of the same run is `runs/iapetus_dfe_placed.png`.
 
 ## State
 
-**Release 1.2's run of record is under way: `make signoff` passed for all
-three variants, and `make release` is running.** Its run of
+**Release 1.2 is the delivered release, and it is signed off.** Its run of
 record is `make signoff SIGNOFF_ARGS=--record`, then `make release`, in one
 fresh clone of **b8c78c1** with an empty `build/`
 (`runs/2026-12-27-release-1.2.rst`). `make signoff` took 5 h 1 min on 12
 threads and gave SIGNOFF PASS for the base, `eco1` and `eco2`; `make release`
-was then started in the same clone at 06:03 UTC. The views of the base and
-`eco1` were built from that run's databases and passed `make check-views`.
-Until `make release` passes, release 1.1 (b9c1ee7) is the delivered release.
+then gave SIGNOFF PASS with the release bars for all three, nothing pending.
+The hand-off views of the three variants were built from that run's
+databases and passed `make check-views`. Release 1.2 supersedes releases 1.0
+and 1.1.
 Release 1.2 mends two RTL faults (`STATUS.OVERRUN` set by a sample that waits
 only for a copy, and the sequencer's row-time assertion on rows that
 back-pressure holds), carries the workload case's new frame 0, with every tap
@@ -82,7 +82,7 @@ same activity as release 1.1's.
 | Static IR drop, worst rail | 3% | 0.076% | 0.077% `VDD` (0.92 mV), 0.068% `VSS` | 0.070% `VSS` (0.84 mV), 0.068% `VDD` | 0.071% `VSS` (0.85 mV), 0.069% `VDD` | 0.071% `VSS` (0.85 mV), 0.069% `VDD` |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.2%, 97.6%; 26 of 30, 20 of 20 | 12 of 12; 98.3%, 97.7%; 27 of 30, 20 of 20 | 12 of 12; 98.3%, 97.7%; 27 of 30, 20 of 20 |
 | Scan shift, four-state (own checks) | every chain; no unknown control output | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,534 flip-flops; pass | 16 chains, 11,570 flip-flops; pass | 16 chains, 11,572 flip-flops; pass |
-| Sign-off verdict (`make signoff`, then `make release`) | SIGNOFF PASS | PASS, PASS | **PASS, PASS** | **PASS, running** | **PASS, running** | **PASS, running** |
+| Sign-off verdict (`make signoff`, then `make release`) | SIGNOFF PASS | PASS, PASS | **PASS, PASS** | **PASS, PASS** | **PASS, PASS** | **PASS, PASS** |
 
 Power split in each variant's sign-off power check (clock tree, flip-flops,
 SRAMs, other logic, leakage): release 1.0 base 42.3, 38.4, 10.9, 10.5 and
@@ -115,7 +115,7 @@ check-views`. After a change that moves the figures, run `make signoff
 SIGNOFF_ARGS=--record` instead, so that each variant's figures are written to
 `runs/signoff.csv` for the record check of later runs. On 12 threads, `make
 signoff` took 5 h 1 min at b8c78c1 and `make release` (one variant at a
-time) 1 h 14 min at b9c1ee7; the views take about three minutes a variant.
+time) 1 h 26 min; the views take about three minutes a variant.
 
 | Target | What it does |
 |---|---|
@@ -152,8 +152,8 @@ proof, the testbench at two lanes (`make bench-two-lanes`) and `signoff run
 signoff/iapetus_dfe.toml --only lock,design,bench,mutants,coverage`; its layout part runs the flow through
 global placement with its constraint, macro and supply checks, `signoff run
 --early` on that placement, and `scripts/check_floorplan.tcl` on a legalized
-copy. From a fresh clone of b8c78c1 with an empty `HOME`, CI passed in 795 s
-at the lowest priority beside a flow run, within the aim of 20 minutes;
+copy. From a fresh clone of bde1781 with an empty `HOME`, CI passed in 942 s
+at the lowest priority beside a sign-off run, within the aim of 20 minutes;
 `runs/history.rst` lists every CI time.
 
 The RTL was frozen at ff431e7. A change to `rtl/` needs a reason from a
@@ -175,7 +175,9 @@ comparison judges each new netlist against the RTL of its commit.
   clock gates and shared tie cells.
 - ECO 1 and ECO 2 as scripts on the routed database, within 400 cells, their
   new flip-flops on existing leaves and chains.
-- Release 1.2: SIGNOFF PASS from `make signoff` for the three variants at b8c78c1, the power goal met on each; `make release` is running. How each step got there is in
+- Release 1.2: SIGNOFF PASS with the release bars for the three variants at
+  b8c78c1, the power goal met on each, and their views built and checked.
+  How each step got there is in
   `runs/history.rst` and `runs/runs.rst`. Release 1.1 (b9c1ee7) and release
   1.0 were signed off the same way and are superseded.
 - The two RTL faults found after release 1.1 are mended in `rtl/` (925b98a),
